@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later from the plan and the requirements alone. Each row below is a
+fault that was shown with a concrete failing case. The plan and the
+specification were corrected, and every row names the bench run (``+test=``
+of ``tb/fifer_ros_tb.sv``) or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A reader that starts at the first sample of a dwell overtakes the
+       writer when the front end pauses inside the dwell or sends at the radar
+       rate, and the transform cannot wait inside a frame.
+     - serious
+     - A dwell is read only once all 64 samples are written. The input read
+       step of the latency becomes 63 x ``SHARE`` + 2.
+     - ``random_valid`` (gaps at every position of a dwell), ``radar``
+   * - DR-2
+     - With framing by count alone, a main reset after 31 samples leaves every
+       later dwell straddling two tags, and nothing marks beat 0 after a reset
+       between beats.
+     - serious
+     - A sample with another tag closes the open dwell, which is dropped and
+       counted. ``res_last`` marks the fourth beat.
+     - ``reset_main`` (reset in mid-dwell and mid-packet, ``DROPPED`` reads
+       one), ``tags``
+   * - DR-3
+     - A registered ready computed from the words held alone accepts a 513th
+       word under a stalled reader and overwrites the oldest dwell.
+     - serious
+     - ``smp_ready`` counts the held words and the one accepted in the cycle
+       before.
+     - ``random_ready`` (buffer filled by a streaming source under result
+       back-pressure)
+   * - DR-4
+     - A registered ``res_ready`` cannot hold a beat, so a one-cycle drop
+       loses or repeats it.
+     - serious
+     - ``res_ready`` drives the hold enable of the output flops directly.
+     - ``random_ready`` (single-cycle drops at every beat position)
+   * - DR-5
+     - After a main reset alone a dwell runs on reset defaults, and a copy
+       applied at a stage boundary mixes old and new settings in one dwell.
+     - serious
+     - Each dwell's record takes a copy of the settings when its reading
+       starts. ``smp_ready`` stays low after a main reset until the first copy
+       has arrived.
+     - ``ring`` (writes in every phase of a dwell), ``reset_main``
+   * - DR-6
+     - The latency table left out the wait to restore time order (sample 7
+       lands in slot 56), and ``SHARE`` = 3 misses the 1,024-cycle limit.
+     - serious
+     - The table is corrected and ``SHARE`` = 2 is the design value.
+     - ``single`` (figure ``dwell_latency``), cell counts at both values in
+       the run table
+   * - DR-7
+     - With a bank taken only once free, dwells run at one per 171 cycles,
+       and with trip-2 halves held from the inverse frame's start at one per
+       192.
+     - serious
+     - A forward frame may take a bank once its previous dwell has started its
+       inverse feed, and an inverse frame a half once its previous dwell has
+       started its time-order read.
+     - ``workload`` (figure ``dwell_interval``), overwrite assertions in the
+       spectral stage and trip-2 path
+   * - DR-8
+     - Dwells back to back leave four dwells' trip-1 results live before a
+       dwell finishes trip 2.
+     - serious
+     - A six-entry dwell record FIFO holds the tag, settings, decision, flags
+       and trip-1 fields.
+     - ``workload`` (every beat compared with the model)
+   * - DR-9
+     - Delay lines that clock on every engine step draw nearly full power at
+       quarter load, which then exceeds 40% of full load.
+     - serious
+     - Per-channel delay lines that stop clocking once drained, and
+       unit-level clock gates.
+     - power at full, quarter and idle load on the routed design, clock-gate
+       coverage (``make power``, ``make clock-gates``)
+   * - DR-10
+     - A clock trunk fed from the west pin clocks the east end about 2.8 ns
+       late, against 500 ps allowed at port registers.
+     - serious
+     - Unbranched run to a mid-strip root and a balanced tree from there.
+     - sign-off port skew check, and the insertion and skew report after the
+       clock tree
+   * - DR-11
+     - The first cell estimate covered half the arithmetic and the strip was
+       3.85:1.
+     - moderate
+     - One general twiddle multiplier (radix-2^3), a count by unit, a core of
+       about 2.3 mm2 and a die of exactly 4:1.
+     - cell count by unit at the first synthesis, the floorplan check in CI
+   * - DR-12
+     - At the radar rate a dwell could wait up to 64 x ``SHARE`` cycles
+       behind a zero push.
+     - moderate
+     - Frames carry a start mark, so a new frame starts while the previous
+       one is still pushed out, and the wait no longer occurs. The interface
+       specification states the latency at the radar rate.
+     - ``radar`` (figure ``radar_latency``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - At the radar rate a single result stall shifts the inverse feeds, the
+       zero pushes then delay later frames, and the pipeline locks into three
+       dwells per 512 cycles, slower than the radar.
+     - serious
+     - The frame-start mark travels with the data, and each transform stage
+       counts from it, so a frame may start in any slot of its channel.
+     - ``radar`` (a result stall, after which the interval returns to 162
+       cycles)
+   * - SR-2
+     - A short dwell with an odd number of samples, written in a burst, makes
+       two writes in a row to one input SRAM and delays a read of an older
+       dwell by two cycles.
+     - serious
+     - Every write goes to the SRAM not written last, and each dwell records
+       the SRAM of its sample 0.
+     - ``tags`` (odd short dwells in bursts while older dwells are read)
+   * - SR-3
+     - Result fields had no defined scale, and rounding to the upper 32 bits
+       turns a weak trip-2 echo into zero.
+     - moderate
+     - The specification fixes the binary points and each field's shift, so
+       both trips come out in input units squared over 64 with a scale
+       factor of 1.
+     - ``weak`` vectors in the ``workload`` run, and the model's own tests
+   * - SR-4
+     - A ring reset alone leaves the main domain with stale settings, and a
+       copy cut by the reset can store bits of two sets.
+     - serious
+     - The end of a ring reset starts a full copy, and the main side commits a
+       copy only after the request has stayed high for three more cycles.
+     - ``reset_ring`` (reset swept over every cycle of a copy)
+   * - SR-5
+     - A read reply inserted after a forwarded request collides with a word
+       passing to another block.
+     - serious
+     - A read request carries an empty data word, which the node replaces.
+       The node never inserts a word.
+     - ``ring`` (back-to-back transactions to this and other nodes)
