@@ -147,7 +147,7 @@ Second review
        turns a weak trip-2 echo into zero.
      - moderate
      - The specification fixes the binary points and each field's shift, so
-       both trips come out in input units squared over 64 with a scale
+       both trips come out in input units squared over 16 with a scale
        factor of 1.
      - ``weak`` vectors in the ``workload`` run, and the model's own tests
    * - SR-4

@@ -188,7 +188,7 @@ idle cycles. ``res_last`` is high on beat 3 only.
      - trip-2 R(1), real
 
 The fields are two's complement 32-bit numbers, in units of the input samples
-squared divided by 64 (specification, Accumulators and fields).
+squared divided by 16 (specification, Accumulators and fields).
 
 .. list-table::
    :header-rows: 1
