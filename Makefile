@@ -1,0 +1,41 @@
+# Fifer-ROS build and checks
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/fifer_ros.toml
+
+.PHONY: all ci tables cases model-test bench signoff-quick signoff-early signoff \
+	check-floorplan views clean
+
+all: place
+
+# Generated sources
+tables:
+	$(PYTHON) model/tables.py rtl/ros_tables_pkg.sv
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+# Model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Bench on the RTL
+include tb/bench.mk
+
+# Flow stages
+include flow/flow.mk
+
+# Sign-off
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+ci: model-test signoff-quick place check-placed signoff-early check-floorplan
+
+clean:
+	rm -rf build/flow build/bench build/signoff

@@ -1,0 +1,200 @@
+// Power spectrum and trip-1 sums of a forward frame. Each bin takes two
+// cycles on each multiplier (re^2 then im^2, then P'C then P'S), and the
+// three sums of the frame are copied out as soon as each is final, because
+// the next frame starts adding one slot after the last bin.
+module ros_spectral_power (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_mode,
+  input  logic               bin_valid,
+  input  logic               bin_first,
+  input  logic               bin_last,
+  input  logic [5:0]         bin_index,
+  input  logic signed [23:0] bin_re,
+  input  logic signed [23:0] bin_im,
+  output logic               sums_valid,
+  output logic signed [55:0] r0_sum,
+  output logic signed [55:0] r1_re_sum,
+  output logic signed [55:0] r1_im_sum
+);
+
+  import ros_tables_pkg::*;
+
+  localparam int DEPTH = 9;
+
+  logic [DEPTH-1:0] token;
+  logic [6:0]       first;
+  logic [DEPTH-1:0] last;
+  logic             active;
+
+  logic signed [23:0] square_operand;
+  logic signed [47:0] square_product;
+  logic        [46:0] square_hold;
+  logic        [47:0] square_sum;
+  logic        [33:0] power;
+  logic        [5:0]  square_index;
+  logic        [5:0]  power_index;
+  logic signed [15:0] twiddle;
+  logic signed [50:0] rotation_product;
+
+  logic signed [55:0] r0_accumulated;
+  logic signed [55:0] r1_re_accumulated;
+  logic signed [55:0] r1_im_accumulated;
+
+  logic r0_clk;
+  logic r1_re_clk;
+  logic r1_im_clk;
+  logic r0_copy_clk;
+  logic r1_re_copy_clk;
+  logic r1_im_copy_clk;
+
+  // bin tokens, one stage per cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token <= '0;
+      first <= '0;
+      last <= '0;
+    end else begin
+      token <= {token[DEPTH-2:0], bin_valid};
+      first <= {first[5:0], bin_first};
+      last <= {last[DEPTH-2:0], bin_last};
+    end
+  end
+
+  assign active = bin_valid | (|token[3:0]);
+
+  // squares
+  assign square_operand = token[0] ? bin_im : bin_re;
+
+  ros_multiplier #(
+    .A_WIDTH(24),
+    .B_WIDTH(24)
+  ) u_square (
+    .clk    (clk),
+    .enable (active),
+    .a      (square_operand),
+    .b      (square_operand),
+    .product(square_product)
+  );
+
+  assign square_sum = {1'b0, square_hold} + 48'(unsigned'(square_product)) + 48'd8192;
+
+  always_ff @(posedge clk) begin
+    if (token[0]) begin
+      square_index <= bin_index;
+    end
+    if (token[1]) begin
+      square_hold <= square_product[46:0];
+    end
+    if (token[2]) begin
+      power <= square_sum[47:14];
+      power_index <= square_index;
+    end
+  end
+
+  // rotation by the bin angle
+  assign twiddle = token[4] ? TWIDDLE_IM[power_index] : TWIDDLE_RE[power_index];
+
+  ros_multiplier #(
+    .A_WIDTH(35),
+    .B_WIDTH(16)
+  ) u_rotation (
+    .clk    (clk),
+    .enable (|token[6:3]),
+    .a      ({1'b0, power}),
+    .b      (twiddle),
+    .product(rotation_product)
+  );
+
+  // trip-1 sums
+  ros_clock_gate u_r0_gate (
+    .clk        (clk),
+    .enable     (token[3]),
+    .test_enable(scan_mode),
+    .gated_clk  (r0_clk)
+  );
+
+  ros_saturating_accumulator #(
+    .ADDEND_WIDTH(35)
+  ) u_r0 (
+    .clk   (r0_clk),
+    .rst_n (rst_n),
+    .enable(1'b1),
+    .clear (first[3]),
+    .addend({1'b0, power}),
+    .sum   (r0_accumulated)
+  );
+
+  ros_clock_gate u_r1_re_gate (
+    .clk        (clk),
+    .enable     (token[5]),
+    .test_enable(scan_mode),
+    .gated_clk  (r1_re_clk)
+  );
+
+  ros_saturating_accumulator #(
+    .ADDEND_WIDTH(51)
+  ) u_r1_re (
+    .clk   (r1_re_clk),
+    .rst_n (rst_n),
+    .enable(1'b1),
+    .clear (first[5]),
+    .addend(rotation_product),
+    .sum   (r1_re_accumulated)
+  );
+
+  ros_clock_gate u_r1_im_gate (
+    .clk        (clk),
+    .enable     (token[6]),
+    .test_enable(scan_mode),
+    .gated_clk  (r1_im_clk)
+  );
+
+  ros_saturating_accumulator #(
+    .ADDEND_WIDTH(51)
+  ) u_r1_im (
+    .clk   (r1_im_clk),
+    .rst_n (rst_n),
+    .enable(1'b1),
+    .clear (first[6]),
+    .addend(rotation_product),
+    .sum   (r1_im_accumulated)
+  );
+
+  // frame sums, each copied the cycle after its last addition
+  ros_clock_gate u_r0_copy_gate (
+    .clk        (clk),
+    .enable     (token[4] & last[4]),
+    .test_enable(scan_mode),
+    .gated_clk  (r0_copy_clk)
+  );
+
+  always_ff @(posedge r0_copy_clk) begin
+    r0_sum <= r0_accumulated;
+  end
+
+  ros_clock_gate u_r1_re_copy_gate (
+    .clk        (clk),
+    .enable     (token[6] & last[6]),
+    .test_enable(scan_mode),
+    .gated_clk  (r1_re_copy_clk)
+  );
+
+  always_ff @(posedge r1_re_copy_clk) begin
+    r1_re_sum <= r1_re_accumulated;
+  end
+
+  ros_clock_gate u_r1_im_copy_gate (
+    .clk        (clk),
+    .enable     (token[7] & last[7]),
+    .test_enable(scan_mode),
+    .gated_clk  (r1_im_copy_clk)
+  );
+
+  always_ff @(posedge r1_im_copy_clk) begin
+    r1_im_sum <= r1_im_accumulated;
+  end
+
+  assign sums_valid = token[8] & last[8];
+
+endmodule

@@ -1,0 +1,217 @@
+// Rotation by a power of W8 after stages 2 and 5. The first level forms the
+// sum and difference that the position calls for, the second multiplies them
+// by K = q14(1/sqrt(2)), one shifted row per set bit of K in a carry-save tree,
+// and rounds. The power is m = p[MODE_BIT] (p[MODE_BIT+2] + 2 p[MODE_BIT+1]),
+// conjugated for inverse frames.
+module ros_transform_constant_rotator #(
+  parameter int MODE_BIT = 3,
+  parameter int FORWARD_WIDTH = 20
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_mode,
+  input  logic               in_step,
+  input  logic               in_step_forward,
+  input  logic               in_step_inverse,
+  input  logic [6:0]         in_position,
+  input  logic signed [23:0] in_re,
+  input  logic signed [23:0] in_im,
+  output logic               out_step,
+  output logic               out_step_forward,
+  output logic               out_step_inverse,
+  output logic [6:0]         out_position,
+  output logic signed [23:0] out_re,
+  output logic signed [23:0] out_im
+);
+
+  import ros_tables_pkg::ROOT2_CONSTANT;
+
+  function automatic int set_bits(input int value);
+    set_bits = 0;
+    for (int shift = 0; shift < 32; shift++) begin
+      set_bits += (value >> shift) & 1;
+    end
+  endfunction
+
+  localparam int PRODUCT_WIDTH = 38;
+  localparam int TERMS = set_bits(ROOT2_CONSTANT);
+  localparam logic [PRODUCT_WIDTH-1:0] HALF = PRODUCT_WIDTH'(8192);
+  localparam logic [PRODUCT_WIDTH-1:0] NEGATED_HALF = PRODUCT_WIDTH'(ROOT2_CONSTANT + 8191);
+
+  logic                      inverse;
+  logic [1:0]                power;
+  logic signed [23:0]        minuend_re;
+  logic signed [23:0]        subtrahend_re;
+  logic signed [24:0]        sum;
+  logic signed [24:0]        difference;
+  logic signed [24:0]        prepared_re;
+  logic signed [24:0]        prepared_im;
+  logic                      multiply;
+  logic                      negate_re;
+  logic                      negate_im;
+  logic                      first_clock;
+  logic                      second_clock;
+  logic                      middle_step;
+  logic                      middle_step_forward;
+  logic                      middle_step_inverse;
+  logic [6:0]                middle_position;
+  logic signed [24:0]        middle_re;
+  logic signed [24:0]        middle_im;
+  logic                      middle_multiply;
+  logic                      middle_negate_re;
+  logic                      middle_negate_im;
+  logic [PRODUCT_WIDTH-1:0]  tree_re_sum;
+  logic [PRODUCT_WIDTH-1:0]  tree_re_carry;
+  logic [PRODUCT_WIDTH-1:0]  tree_im_sum;
+  logic [PRODUCT_WIDTH-1:0]  tree_im_carry;
+  logic [PRODUCT_WIDTH-1:0]  scaled_re;
+  logic [PRODUCT_WIDTH-1:0]  scaled_im;
+
+  // The constant multiply ends in round_14. A negated result uses the one's
+  // complement of the operand and the offset K + 8191, since
+  // -round_14(y K) = (~y K + K + 8191) >>> 14.
+  function automatic logic [TERMS:0][PRODUCT_WIDTH-1:0] scale_rows(input logic signed [24:0] value, input logic negated);
+    logic signed [PRODUCT_WIDTH-1:0] wide;
+    int                              row;
+    wide = PRODUCT_WIDTH'(value);
+    row = 0;
+    for (int shift = 0; shift < 16; shift++) begin
+      if (ROOT2_CONSTANT[shift]) begin
+        scale_rows[row] = wide <<< shift;
+        row++;
+      end
+    end
+    scale_rows[TERMS] = negated ? NEGATED_HALF : HALF;
+  endfunction
+
+  function automatic logic signed [23:0] reduce(input logic signed [23:0] value, input logic keep);
+    logic signed [FORWARD_WIDTH-1:0] forward_value;
+    forward_value = value[FORWARD_WIDTH-1:0];
+    reduce = keep ? value : 24'(forward_value);
+  endfunction
+
+  assign inverse = in_step_inverse;
+  assign power = in_position[MODE_BIT] ? {in_position[MODE_BIT+1], in_position[MODE_BIT+2]} : 2'd0;
+
+  // clock gates
+  ros_clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (in_step),
+    .test_enable(scan_mode),
+    .gated_clk  (first_clock)
+  );
+
+  ros_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (middle_step),
+    .test_enable(scan_mode),
+    .gated_clk  (second_clock)
+  );
+
+  // Forward frames take b - a, inverse frames a - b. For the power 2 the
+  // operand that is not negated is dropped, giving -a or -b.
+  assign minuend_re = inverse ? ((power == 2'd2) ? 24'sd0 : in_re) : in_im;
+  assign subtrahend_re = inverse ? in_im : in_re;
+  assign sum = in_re + in_im;
+  assign difference = ((power == 2'd2) && !inverse) ? -25'(in_re) : minuend_re - subtrahend_re;
+
+  always_comb begin
+    prepared_re = 25'(in_re);
+    prepared_im = 25'(in_im);
+    multiply = 1'b0;
+    negate_re = 1'b0;
+    negate_im = 1'b0;
+    case (power)
+      2'd1: begin
+        prepared_re = inverse ? difference : sum;
+        prepared_im = inverse ? sum : difference;
+        multiply = 1'b1;
+      end
+      2'd2: begin
+        prepared_re = inverse ? difference : 25'(in_im);
+        prepared_im = inverse ? 25'(in_re) : difference;
+      end
+      2'd3: begin
+        prepared_re = inverse ? ~sum : difference;
+        prepared_im = inverse ? difference : ~sum;
+        multiply = 1'b1;
+        negate_re = inverse;
+        negate_im = !inverse;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // operand level
+  always_ff @(posedge first_clock) begin
+    middle_position <= in_position;
+    middle_re <= prepared_re;
+    middle_im <= prepared_im;
+    middle_multiply <= multiply;
+    middle_negate_re <= negate_re;
+    middle_negate_im <= negate_im;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      middle_step <= 1'b0;
+      middle_step_forward <= 1'b0;
+      middle_step_inverse <= 1'b0;
+      out_step <= 1'b0;
+      out_step_forward <= 1'b0;
+      out_step_inverse <= 1'b0;
+    end else begin
+      middle_step <= in_step;
+      middle_step_forward <= in_step_forward;
+      middle_step_inverse <= in_step_inverse;
+      out_step <= middle_step;
+      out_step_forward <= middle_step_forward;
+      out_step_inverse <= middle_step_inverse;
+    end
+  end
+
+  // product level
+  ros_booth_compressor_tree #(
+    .ROWS (TERMS + 1),
+    .WIDTH(PRODUCT_WIDTH)
+  ) u_re_tree (
+    .rows (scale_rows(middle_re, middle_negate_re)),
+    .sum  (tree_re_sum),
+    .carry(tree_re_carry)
+  );
+
+  ros_prefix_adder #(
+    .WIDTH(PRODUCT_WIDTH)
+  ) u_re_adder (
+    .a       (tree_re_sum),
+    .b       (tree_re_carry),
+    .carry_in(1'b0),
+    .sum     (scaled_re)
+  );
+
+  ros_booth_compressor_tree #(
+    .ROWS (TERMS + 1),
+    .WIDTH(PRODUCT_WIDTH)
+  ) u_im_tree (
+    .rows (scale_rows(middle_im, middle_negate_im)),
+    .sum  (tree_im_sum),
+    .carry(tree_im_carry)
+  );
+
+  ros_prefix_adder #(
+    .WIDTH(PRODUCT_WIDTH)
+  ) u_im_adder (
+    .a       (tree_im_sum),
+    .b       (tree_im_carry),
+    .carry_in(1'b0),
+    .sum     (scaled_im)
+  );
+
+  always_ff @(posedge second_clock) begin
+    out_position <= middle_position;
+    out_re <= reduce(middle_multiply ? scaled_re[37:14] : middle_re[23:0], middle_step_inverse);
+    out_im <= reduce(middle_multiply ? scaled_im[37:14] : middle_im[23:0], middle_step_inverse);
+  end
+
+endmodule
