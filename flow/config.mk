@@ -1,0 +1,73 @@
+# Fifer-ROS on IHP SG13G2, OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = fifer_ros
+export DESIGN_NICKNAME = fifer_ros
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+export NUM_CORES ?= 8
+
+# Sources
+DESIGN_JSON = $(PROJECT_ROOT)/design.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")))
+export SDC_FILE = $(PROJECT_ROOT)/flow/fifer_ros.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, where the clock is set.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis
+export ABC_AREA = 1
+# The generic ABC pass before mapping spends many minutes fraiging the multiplier trees and gains nothing.
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# Floorplan
+# The die is sized from the synthesized netlist by flow/size_die.py, which writes DIE_AREA and CORE_AREA here.
+-include $(WORK_HOME)/fifer_ros_die.mk
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Timing-driven placement stays off, as the scan flow on this kit has only run that way.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_connect.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export OR_SEED = 7
