@@ -148,8 +148,11 @@ Flow control
 ~~~~~~~~~~~~
 
 The input buffer holds 512 samples, eight whole dwells. ``smp_ready`` is high
-in a cycle only if the buffer can store a sample accepted in that cycle,
-counting the samples held and the one accepted in the cycle before. A complete
+in a cycle only if the buffer can store a sample accepted in that cycle. The
+register behind it cannot see ``smp_valid`` in time, so it counts the cycle
+before as an accepted sample whenever ``smp_ready`` was high in it. All 512
+words can be filled, and with exactly one word free and no input ``smp_ready``
+alternates between high and low. A complete
 dwell's samples are released when its transform has read the last of them.
 ``smp_ready`` is low:
 
@@ -202,7 +205,7 @@ squared divided by 16 (specification, Accumulators and fields).
    * - 41
      - half notch used (0: three-quarter notch)
    * - 42
-     - trip 2 censored; the trip-2 fields are zero
+     - trip 2 censored; the trip-2 fields are zero and bit 41 is 0
    * - 48 to 43
      - saturation of trip-1 R(0), trip-1 R(1) real, trip-1 R(1) imaginary,
        trip-2 R(0), trip-2 R(1) real, trip-2 R(1) imaginary (bit 43 first)
@@ -212,7 +215,8 @@ squared divided by 16 (specification, Accumulators and fields).
 Back-pressure
 ~~~~~~~~~~~~~
 
-The result FIFO holds two dwells. While ``res_ready`` is held low the pipeline
+The result FIFO holds two dwells besides the beat on offer in the result
+register. While ``res_ready`` is held low the pipeline
 finishes the dwells it has started and then stops at dwell boundaries. Dwells
 queue in the input buffer, and ``smp_ready`` falls once it is full. No result
 is lost or repeated under any pattern of ``res_ready``.
@@ -255,8 +259,12 @@ words pass on unchanged, so the host sees its write come back. A read request
 to this node's address must carry an empty data word. The node turns the header
 into a read reply and puts the register's value in place of the data word. A
 header with another node address, a read reply or a no-operation header passes
-on unchanged. A header whose next cycle has ``ring_in_valid`` low is passed on
-and otherwise ignored. Back-to-back transactions need no gap, and a read reply
+on unchanged. A write header whose next cycle has ``ring_in_valid`` low is passed
+on and otherwise ignored. A read request header to this node always leaves as
+a read reply, because it leaves before the next cycle is seen, and the word
+after it is replaced only if it is valid. A write takes effect in the cycle
+after its data word enters the node, so a read right behind a write returns
+the new value. Back-to-back transactions need no gap, and a read reply
 never collides with a word passing to another block.
 
 Registers
@@ -315,8 +323,9 @@ Registers
 
 Writes to read-only or unused addresses are ignored, and reads of unused
 addresses return zero. The counters are cleared by ``rst_n``, and their ring
-copies are refreshed continuously, so a read shows a value at most about 1 us
-old.
+copies are refreshed continuously, so a read shows a value at most about eight
+``ring_clk`` cycles old. ``ring_rst_n`` clears the ring copies until the next
+refresh. ``CENSORED`` counts a dwell when its fourth beat is transferred.
 
 Settings copy
 ~~~~~~~~~~~~~

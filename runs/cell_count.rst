@@ -1,0 +1,97 @@
+Cell count by unit
+==================
+
+``make cell-count`` synthesizes the RTL with Yosys, keeps the module hierarchy, maps it
+to the IHP SG13G2 standard cells with the slow-corner Liberty (1.08 V, 125 C) and sums
+every unit below its top-level instance. The cells exclude the six SRAM macros. The area
+is the Liberty area of the standard cells before scan replacement, clock tree, buffering
+and repair, so the placed block will be larger.
+
+At SHARE = 2 the block has 74,573 cells, 12,298 of them flops, in 1.27 mm2 of standard
+cells, plus 6 macros in 0.30 mm2. That is 2.3 times the 32,000 cells of the
+requirements.
+
+At SHARE = 3 the block has 74,525 cells (-48) and 12,298 flops in 1.27 mm2. The sharing
+factor changes only the schedules in this RTL, since every unit keeps the same
+arithmetic at both values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (2)
+     - Flops (2)
+     - Area um2 (2)
+     - Cells (3)
+     - Flops (3)
+     - Area um2 (3)
+   * - Input buffer
+     - 1,169
+     - 394
+     - 28,559
+     - 1,171
+     - 394
+     - 28,566
+   * - Cohere and window
+     - 4,895
+     - 336
+     - 65,227
+     - 4,895
+     - 336
+     - 65,227
+   * - Transform engine
+     - 28,455
+     - 6,866
+     - 560,673
+     - 28,474
+     - 6,866
+     - 560,858
+   * - Spectral stage
+     - 22,814
+     - 1,942
+     - 320,390
+     - 22,775
+     - 1,942
+     - 320,337
+   * - Trip-2 path
+     - 13,745
+     - 1,077
+     - 187,852
+     - 13,715
+     - 1,077
+     - 187,694
+   * - Dwell records
+     - 1,513
+     - 800
+     - 48,865
+     - 1,513
+     - 800
+     - 48,865
+   * - Output
+     - 1,025
+     - 532
+     - 31,770
+     - 1,025
+     - 532
+     - 31,770
+   * - Register ring, settings and resets
+     - 956
+     - 351
+     - 24,916
+     - 956
+     - 351
+     - 24,916
+   * - Top level
+     - 1
+     - 0
+     - 7
+     - 1
+     - 0
+     - 7
+   * - Total
+     - 74,573
+     - 12,298
+     - 1,268,257
+     - 74,525
+     - 12,298
+     - 1,268,239
