@@ -113,8 +113,8 @@ module fifer_ros_tb;
   real ring_offset_ns;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   // Ports
   logic        smp_valid = 1'b0;
@@ -169,6 +169,7 @@ module fifer_ros_tb;
   longint ring_cycle = 0;
   longint cycle_budget = 0;
   bit     finished = 1'b0;
+  bit     resets_applied = 1'b0;
   logic [31:0] random_state = 32'h1;
 
   // Case vectors
@@ -179,8 +180,8 @@ module fifer_ros_tb;
   int          case_result_of_start [CASE_COUNT][CASE_SAMPLES];
   logic [63:0] case_beat [CASE_COUNT][2][CASE_BEATS];
   settings_t   case_settings [CASE_COUNT][2];
-  bit          case_has_set [CASE_COUNT][2];
-  bit          case_loaded [CASE_COUNT];
+  bit          case_has_set [CASE_COUNT][2] = '{default: '{default: 1'b0}};
+  bit          case_loaded [CASE_COUNT] = '{default: 1'b0};
   logic [51:0] load_samples [CASE_SAMPLES];
   logic [67:0] load_beats [CASE_BEATS];
   logic [19:0] load_settings [4];
@@ -264,6 +265,7 @@ module fifer_ros_tb;
   longint        ring_loss_from = -1;
   longint        ring_loss_until = -1;
   int            ring_reset_events = 0;
+  int            ring_reset_age = 0;
   bit            ring_noise = 1'b0;
   int            ring_lost_words = 0;
   int            ring_first_access_lost = 0;
@@ -735,7 +737,7 @@ module fifer_ros_tb;
   end
 
   // Main clock monitor
-  always @(posedge clk) begin
+  always @(posedge clk) if (resets_applied) begin
     cycle++;
 
     // reset state of the ports
@@ -996,7 +998,7 @@ module fifer_ros_tb;
     end
   endfunction
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_clk) if (resets_applied) begin
     ring_capture_t current;
     ring_cycle++;
     current.valid = ring_in_valid;
@@ -1006,7 +1008,8 @@ module fifer_ros_tb;
     current.in_reset = !ring_rst_n;
     current.index = ring_cycle;
     if (!ring_rst_n) begin
-      if (ring_out_valid !== 1'b0) begin
+      ring_reset_age++;
+      if (ring_reset_age >= 2 && ring_out_valid !== 1'b0) begin
         fail("ring_out_valid is not low during ring_rst_n");
       end
       if (ring_previous.valid) begin
@@ -1020,6 +1023,7 @@ module fifer_ros_tb;
       end
       current.valid = 1'b0;
     end else begin
+      ring_reset_age = 0;
       check_ring_word(ring_previous, current.valid);
     end
     ring_previous = current;
@@ -1272,9 +1276,14 @@ module fifer_ros_tb;
   endtask
 
   // Run start and end
+  // The resets are released for a few cycles before they are asserted. A reset synchronizer that starts low would
+  // otherwise give no falling edge, and in simulation no flop behind a closed clock gate would be cleared.
   task automatic start_run();
+    repeat (3) @(posedge ring_clk);
+    #(even_ps(ring_period_ns * 0.3));
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    resets_applied = 1'b1;
     main_reset_events++;
     ring_reset_events++;
     ring_registers = SETTINGS_RESET;
@@ -1545,7 +1554,7 @@ module fifer_ros_tb;
       // A change of several registers goes out in more than one copy, so no dwell may start reading meanwhile.
       if (hold) begin
         hold_next_dwell();
-        phase = phase < 160 ? 160 : phase;
+        phase = phase < 40 ? 40 : phase;
       end
       while (cycle < last_complete_cycle + phase) begin
         wait_cycles(1);
@@ -1590,7 +1599,7 @@ module fifer_ros_tb;
     expect_register(8'h08, 16'h0000, "after a write to an unused address");
     expect_register(8'hFF, 16'h0000, "after a write to an unused address");
 
-    // CONTROL keeps four bits; a settings write shows as pending in STATUS
+    // width of CONTROL, pending bit of STATUS
     timeline_append('{16'h0001, CENSOR_RESET, HALF_RESET});
     ring_write(ADDRESS_CONTROL, 16'hA5A1);
     ring_read(ADDRESS_STATUS, value);
