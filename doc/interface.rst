@@ -122,7 +122,8 @@ Sample port
 -----------
 
 A sample is transferred in each ``clk`` cycle in which ``smp_valid`` and
-``smp_ready`` are both high. ``smp_ready`` comes from a register, so it may be
+``smp_ready`` are both high. ``smp_valid`` may rise and fall in any cycle, with
+or without a transfer. ``smp_ready`` comes from a register, so it may be
 high while ``smp_valid`` is low, and ``smp_valid`` must not wait for it. The
 front end may send one sample every cycle.
 
@@ -227,7 +228,8 @@ Latency
 The dwell latency runs from the cycle in which the last sample of a dwell is
 accepted to the cycle in which its fourth beat is transferred, with
 ``res_ready`` high and no other dwell queued. It is at most 1,024 cycles. At
-the radar's rate of one dwell per 162 cycles the latency is the same, because
+the radar's rate of one dwell per 162 cycles the latency stays within eight
+cycles of a lone dwell's (the last sample's position against the slot), because
 a new frame can start while the previous frame is pushed out of the
 transform with zero samples, so a dwell never waits behind a zero push. With
 queued dwells or back-pressure the latency grows by the time the dwell waits in
@@ -248,7 +250,8 @@ header followed by a data word.
    * - Header bits
      - Field
    * - 15 to 14
-     - operation: 01 write, 10 read request, 11 read reply, 00 no operation
+     - operation: 01 write, 10 read request, 11 read reply, 00 a single word
+       with no data word after it
    * - 13 to 8
      - node address; this block answers to 12
    * - 7 to 0
@@ -265,7 +268,14 @@ a read reply, because it leaves before the next cycle is seen, and the word
 after it is replaced only if it is valid. A write takes effect in the cycle
 after its data word enters the node, so a read right behind a write returns
 the new value. Back-to-back transactions need no gap, and a read reply
-never collides with a word passing to another block.
+never collides with a word passing to another block. The data word of a read
+request is replaced whatever it holds.
+
+The node takes words again from the third ``ring_clk`` cycle after
+``ring_rst_n`` is released, because the reset passes through a two-stage
+synchronizer. A reset that cuts a transaction can leave its data word to be
+read as a header, so the host must leave at least one cycle with
+``ring_in_valid`` low after a ring reset before the next transaction.
 
 Registers
 ~~~~~~~~~
@@ -303,8 +313,10 @@ Registers
      - ``STATUS``
      - read
      - 0x0000
-     - bit 0: the main domain holds a current copy of the settings, bit 1: a
-       write has not reached the main domain yet
+     - bit 0: the main domain holds a current copy of the settings and no copy
+       is wanted or under way, bit 1: a write to a settings register has passed
+       the node and its copy has not finished. ``STATUS`` reads 0x0001 once the
+       settings have settled. Writes to read-only addresses start no copy.
    * - 0x05
      - ``DROPPED``
      - read
