@@ -45,6 +45,7 @@ module ros_spectral #(
 
   logic [1:0] reserve_pointer;
   logic [1:0] write_pointer;
+  logic [1:0] notch_pointer;
   logic [1:0] decision_pointer;
   logic [1:0] feed_pointer;
   logic [1:0] reserved_count;
@@ -66,8 +67,9 @@ module ros_spectral #(
   logic signed [23:0] frame_re;
   logic signed [23:0] frame_im;
   logic [5:0]         frame_bin;
-  logic [2:0]         frame_width;
+  logic [2:0]         notch_width;
   logic [5:0]         notch_position;
+  logic               notch_bin;
   logic               frame_notched;
   logic signed [23:0] bin_re;
   logic signed [23:0] bin_im;
@@ -187,18 +189,27 @@ module ros_spectral #(
   );
 
   // forward frame capture and clutter notch
-  // The last bin still needs its bank's notch width in its second cycle, when
-  // the power unit squares its imaginary part, so the pointer moves one cycle late.
+  // The notch is decided as each bin is captured, from a pointer that moves
+  // with the capture of the last bin, so that no bank select sits in front of
+  // the square multiplier. The write pointer moves a cycle later.
+  assign notch_width = bank_width[notch_pointer];
+  assign notch_position = bitrev6(fwd_out_index) + 6'(notch_width[2:1]);
+  assign notch_bin = notch_position < 6'(notch_width);
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
       frame_ending <= 1'b0;
       write_pointer <= '0;
+      notch_pointer <= '0;
     end else begin
       frame_valid <= fwd_out_valid;
       frame_ending <= frame_valid && frame_index == 6'd63;
       if (frame_ending) begin
         write_pointer <= next_bank(write_pointer);
+      end
+      if (fwd_out_valid && fwd_out_index == 6'd63) begin
+        notch_pointer <= next_bank(notch_pointer);
       end
     end
   end
@@ -209,13 +220,11 @@ module ros_spectral #(
       frame_index <= fwd_out_index;
       frame_re <= fwd_out_re;
       frame_im <= fwd_out_im;
+      frame_notched <= notch_bin;
     end
   end
 
   assign frame_bin = bitrev6(frame_index);
-  assign frame_width = bank_width[write_pointer];
-  assign notch_position = frame_bin + 6'(frame_width[2:1]);
-  assign frame_notched = notch_position < 6'(frame_width);
   assign bin_re = frame_notched ? '0 : frame_re;
   assign bin_im = frame_notched ? '0 : frame_im;
 
@@ -224,6 +233,7 @@ module ros_spectral #(
     .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .bin_next  (fwd_out_valid),
     .bin_valid (frame_valid),
     .bin_first (frame_first),
     .bin_last  (frame_index == 6'd63),

@@ -1,7 +1,9 @@
 // Velocity bin, notch pass and notch decision of one dwell. The angle of R1_1
-// is found by a six-step binary search over the bin boundaries, then the 32
-// bins about the opposite bin are read back from the bank to sum the power
-// kept by each notch, and the two threshold products decide the notch.
+// is found by a six-step binary search over the bin boundaries, four cycles a
+// step, then the 32 bins about the opposite bin are read back from the bank,
+// one a cycle, to sum the power kept by each notch, and the two threshold
+// products decide the notch. Each multiplier takes its operands from registers
+// only, through an AND-OR select driven by registered flags.
 module ros_spectral_decision #(
   parameter int SHARE = 2
 ) (
@@ -28,10 +30,12 @@ module ros_spectral_decision #(
 
   import ros_tables_pkg::*;
 
+  localparam int READ_DEPTH = 5;
+
   typedef enum logic [2:0] {
     IDLE,
     SHIFT,
-    NORMALIZE,
+    NEGATE,
     SEARCH,
     NOTCH,
     DECIDE
@@ -40,9 +44,17 @@ module ros_spectral_decision #(
   state_t state;
 
   logic [5:0]  shift_r1;
+  logic [5:0]  shift_r1_inverted;
+  logic [5:0]  shift_im;
   logic [5:0]  shift_r0;
+  logic [5:0]  shift_power_inverted;
+  logic [5:0]  shift_power;
   logic [23:0] scaled_r0;
   logic [27:0] scaled_r0_16;
+  logic signed [42:0] rounded_re;
+  logic signed [42:0] rounded_im;
+  logic signed [43:0] biased_re;
+  logic signed [43:0] biased_im;
 
   logic signed [23:0] shifted_re;
   logic signed [23:0] shifted_im;
@@ -51,13 +63,16 @@ module ros_spectral_decision #(
   logic signed [24:0] vector_im;
   logic               lower_half;
 
-  logic [3:0] search_cycle;
+  logic [4:0] search_cycle;
+  logic       search_last;
   logic [6:0] step_size;
+  logic [6:0] half_step;
   logic [6:0] count;
   logic [6:0] count_next;
-  logic [6:0] present_size;
   logic       step_fits;
-  logic       at_or_beyond;
+  logic       taken_fits;
+  logic       kept_fits;
+  logic       beyond;
   logic       step_taken;
   logic [4:0] taken_index;
   logic [4:0] kept_index;
@@ -67,30 +82,35 @@ module ros_spectral_decision #(
   logic signed [15:0] kept_sine;
   logic signed [15:0] boundary_cosine;
   logic signed [15:0] boundary_sine;
+  logic signed [15:0] cosine_operand;
+  logic signed [15:0] sine_operand;
 
-  logic [4:0]  notch_offset;
-  logic [1:0]  pace;
-  logic        read_done;
-  logic [5:0]  read_token;
-  logic [5:0]  read_inner;
-  logic [5:0]  read_last;
-  logic [46:0] square_hold;
-  logic [47:0] square_sum;
-  logic [33:0] power;
-  logic [38:0] half_power;
-  logic [37:0] quarter_power;
+  logic [4:0]            read_count;
+  logic [READ_DEPTH-1:0] read_token;
+  logic [READ_DEPTH-1:0] read_inner;
+  logic [READ_DEPTH-1:0] read_last;
+  logic [47:0]           square_sum;
+  logic [33:0]           power;
+  logic [38:0]           half_power;
+  logic [37:0]           quarter_power;
+  logic [23:0]           scaled_half;
+  logic [23:0]           scaled_quarter;
 
-  logic [1:0]  decide_cycle;
-  logic        censor_test;
-  logic        result_load;
-  logic        result_clk;
+  logic [1:0] decide_cycle;
+  logic       result_load;
+  logic       result_clk;
+  logic       censor_test;
 
+  logic               multiply_enable;
+  logic               multiply_clk;
+  logic               select_search;
+  logic               select_decide;
   logic signed [24:0] first_a;
   logic signed [23:0] first_b;
   logic signed [48:0] first_product;
   logic signed [24:0] second_a;
-  logic signed [15:0] second_b;
-  logic signed [40:0] second_product;
+  logic signed [23:0] second_b;
+  logic signed [48:0] second_product;
 
   logic [95:0] next_fields;
   logic [2:0]  next_saturated;
@@ -112,7 +132,14 @@ module ros_spectral_decision #(
     return (|flags) ? 6'(position) + 6'd1 : 6'd0;
   endfunction
 
-  // sat_32 with its flag in bit 32
+  // sat_32 of a rounded R(1) field, flag in bit 32
+  function automatic logic [32:0] saturate_rounded(input logic signed [42:0] value);
+    if (&value[42:31] || ~|value[42:31]) begin
+      return {1'b0, value[31:0]};
+    end
+    return {1'b1, value[42], {31{~value[42]}}};
+  endfunction
+
   function automatic logic [32:0] saturate_field(input logic signed [55:0] value);
     if (&value[55:31] || ~|value[55:31]) begin
       return {1'b0, value[31:0]};
@@ -120,73 +147,72 @@ module ros_spectral_decision #(
     return {1'b1, value[55], {31{~value[55]}}};
   endfunction
 
-  function automatic logic signed [55:0] round_14(input logic signed [55:0] value);
-    logic signed [56:0] biased;
-    biased = 57'(value) + 57'sd8192;
-    return 56'(biased >>> 14);
-  endfunction
-
   // sequencing
+  assign search_last = search_cycle == 5'd23;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       search_cycle <= '0;
-      notch_offset <= '0;
-      pace <= '0;
-      read_done <= 1'b0;
+      read_valid <= 1'b0;
+      read_count <= '0;
       read_token <= '0;
       read_inner <= '0;
       read_last <= '0;
       decide_cycle <= '0;
       result_load <= 1'b0;
       done <= 1'b0;
+      multiply_enable <= 1'b0;
+      select_search <= 1'b0;
+      select_decide <= 1'b0;
     end else begin
-      read_token <= {read_token[4:0], read_valid};
-      read_inner <= {read_inner[4:0], notch_offset[4] ^ notch_offset[3]};
-      read_last <= {read_last[4:0], read_valid && notch_offset == 5'd31};
+      read_token <= {read_token[READ_DEPTH-2:0], read_valid};
+      read_inner <= {read_inner[READ_DEPTH-2:0], read_count[4] ^ read_count[3]};
+      read_last <= {read_last[READ_DEPTH-2:0], read_valid && read_count == 5'd31};
       result_load <= state == DECIDE && decide_cycle == 2'd2;
       done <= result_load;
+      select_decide <= state == DECIDE && decide_cycle == 2'd0;
+      if (read_valid) begin
+        read_count <= read_count + 5'd1;
+        if (read_count == 5'd31) begin
+          read_valid <= 1'b0;
+        end
+      end
       case (state)
         IDLE: begin
           if (start) begin
             state <= SHIFT;
+            multiply_enable <= 1'b1;
           end
         end
         SHIFT: begin
-          state <= NORMALIZE;
+          state <= NEGATE;
         end
-        NORMALIZE: begin
+        NEGATE: begin
           state <= SEARCH;
           search_cycle <= '0;
+          select_search <= 1'b1;
         end
         SEARCH: begin
-          search_cycle <= search_cycle + 4'd1;
-          if (search_cycle == 4'd12) begin
+          search_cycle <= search_cycle + 5'd1;
+          if (search_last) begin
             state <= NOTCH;
-            notch_offset <= '0;
-            pace <= '0;
-            read_done <= 1'b0;
+            select_search <= 1'b0;
+            read_valid <= 1'b1;
+            read_count <= '0;
           end
         end
         NOTCH: begin
-          if (pace == 2'(SHARE - 1)) begin
-            pace <= '0;
-          end else begin
-            pace <= pace + 2'd1;
-          end
-          if (read_valid) begin
-            notch_offset <= notch_offset + 5'd1;
-            read_done <= notch_offset == 5'd31;
-          end
-          if (read_last[5]) begin
+          if (read_last[READ_DEPTH-1]) begin
             state <= DECIDE;
             decide_cycle <= '0;
           end
         end
         DECIDE: begin
           decide_cycle <= decide_cycle + 2'd1;
-          if (decide_cycle == 2'd3) begin
+          if (decide_cycle == 2'd2) begin
             state <= IDLE;
+            multiply_enable <= 1'b0;
           end
         end
         default: begin
@@ -196,45 +222,60 @@ module ros_spectral_decision #(
     end
   end
 
-  // normalization of R1_1 and R0_1
+  // shift counts and rounded fields, from the final sums
+  // The im and power shifters get their own copies of the counts, held
+  // inverted so that synthesis cannot merge them with shift_r1 and shift_r0.
+  assign biased_re = {r1_re_sum[55], r1_re_sum[55:13]} + 44'd1;
+  assign biased_im = {r1_im_sum[55], r1_im_sum[55:13]} + 44'd1;
+  assign shift_im = ~shift_r1_inverted;
+  assign shift_power = ~shift_power_inverted;
+
   always_ff @(posedge clk) begin
-    if (state == SHIFT) begin
+    if (start) begin
       shift_r1 <= excess_shift(32'(r1_re_sum[55:24] ^ r1_re_sum[54:23]) | 32'(r1_im_sum[55:24] ^ r1_im_sum[54:23]));
+      shift_r1_inverted <= ~excess_shift(32'(r1_re_sum[55:24] ^ r1_re_sum[54:23]) | 32'(r1_im_sum[55:24] ^ r1_im_sum[54:23]));
       shift_r0 <= excess_shift(r0_sum[55:24]);
+      shift_power_inverted <= ~excess_shift(r0_sum[55:24]);
+      rounded_re <= biased_re[43:1];
+      rounded_im <= biased_im[43:1];
     end
   end
 
-  assign shifted_re = 24'(r1_re_sum >>> shift_r1);
-  assign shifted_im = 24'(r1_im_sum >>> shift_r1);
-  assign negate = shifted_im[23] | (shifted_im == '0 & shifted_re[23]);
-
+  // normalization of R1_1 and R0_1
   always_ff @(posedge clk) begin
-    if (state == NORMALIZE) begin
-      vector_re <= negate ? -25'(shifted_re) : 25'(shifted_re);
-      vector_im <= negate ? -25'(shifted_im) : 25'(shifted_im);
-      lower_half <= negate;
+    if (state == SHIFT) begin
+      shifted_re <= 24'(r1_re_sum >>> shift_r1);
+      shifted_im <= 24'(r1_im_sum >>> shift_im);
       scaled_r0 <= 24'(r0_sum >> shift_r0);
     end
   end
 
-  // Boundary search, one step every two cycles. The comparison of a step's
-  // products must present the next boundary in the same cycle, so the
-  // coefficients of both possible next boundaries are looked up a cycle ahead
-  // and the comparison only selects between them.
-  assign at_or_beyond = first_product >= 49'(second_product);
-  assign step_taken = step_fits && at_or_beyond;
-  assign count_next = step_taken ? count + step_size : count;
-  assign present_size = step_size >> 1;
-  assign taken_index = 5'(count + step_size + present_size - 7'd1);
-  assign kept_index = 5'(count + present_size - 7'd1);
+  assign negate = shifted_im[23] | (shifted_im == '0 & shifted_re[23]);
 
   always_ff @(posedge clk) begin
-    if (state == NORMALIZE) begin
-      step_fits <= 1'b0;
-      kept_cosine <= BOUNDARY_RE[31];
-      kept_sine <= BOUNDARY_IM[31];
-    end else if (state == SEARCH && search_cycle[0]) begin
-      step_fits <= (count + step_size) <= 7'd32;
+    if (state == NEGATE) begin
+      vector_re <= negate ? -25'(shifted_re) : 25'(shifted_re);
+      vector_im <= negate ? -25'(shifted_im) : 25'(shifted_im);
+      lower_half <= negate;
+    end
+  end
+
+  // Boundary search. A step presents its boundary in cycle 0, reads the
+  // products in cycle 2 and moves on in cycle 3. Both possible next
+  // boundaries are looked up in cycle 2, so cycle 3 only selects.
+  assign half_step = step_size >> 1;
+  assign taken_index = 5'(count + step_size + half_step - 7'd1);
+  assign kept_index = 5'(count + half_step - 7'd1);
+  assign step_taken = step_fits && beyond;
+  assign count_next = step_taken ? count + step_size : count;
+  assign boundary_cosine = step_taken ? taken_cosine : kept_cosine;
+  assign boundary_sine = step_taken ? taken_sine : kept_sine;
+
+  always_ff @(posedge clk) begin
+    if (state == SEARCH && search_cycle[1:0] == 2'd2) begin
+      beyond <= first_product >= second_product;
+      taken_fits <= count + step_size + half_step <= 7'd32;
+      kept_fits <= count + half_step <= 7'd32;
       taken_cosine <= BOUNDARY_RE[taken_index];
       taken_sine <= BOUNDARY_IM[taken_index];
       kept_cosine <= BOUNDARY_RE[kept_index];
@@ -242,82 +283,88 @@ module ros_spectral_decision #(
     end
   end
 
-  assign boundary_cosine = step_taken ? taken_cosine : kept_cosine;
-  assign boundary_sine = step_taken ? taken_sine : kept_sine;
-
   always_ff @(posedge clk) begin
-    if (state == NORMALIZE) begin
+    if (state == NEGATE) begin
       count <= '0;
-      step_size <= 7'd64;
-    end else if (state == SEARCH && !search_cycle[0]) begin
+      step_size <= 7'd32;
+      step_fits <= 1'b1;
+      cosine_operand <= BOUNDARY_RE[31];
+      sine_operand <= BOUNDARY_IM[31];
+    end else if (state == SEARCH && search_cycle[1:0] == 2'd3) begin
       count <= count_next;
-      step_size <= present_size;
+      step_size <= half_step;
+      step_fits <= step_taken ? taken_fits : kept_fits;
+      cosine_operand <= boundary_cosine;
+      sine_operand <= boundary_sine;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == SEARCH && search_cycle == 4'd12) begin
+    if (state == SEARCH && search_last) begin
       velocity <= 6'(count_next) + {lower_half, 5'd0};
+      read_address <= 6'(count_next) + {lower_half, 5'd0} + 6'd16;
+    end else if (read_valid) begin
+      read_address <= read_address + 6'd1;
     end
   end
 
-  // notch pass, 32 bins from o - 16, one every SHARE cycles
-  assign read_valid = state == NOTCH && !read_done && pace == '0;
-  assign read_address = velocity + 6'd16 + 6'(notch_offset);
+  // notch pass, 32 bins from o - 16
+  assign square_sum = 48'(unsigned'(first_product[46:0])) + 48'(unsigned'(second_product[46:0])) + 48'd8192;
 
-  assign square_sum = {1'b0, square_hold} + 48'(unsigned'(first_product[47:0])) + 48'd8192;
   always_ff @(posedge clk) begin
     if (read_token[3]) begin
-      square_hold <= first_product[46:0];
-    end
-    if (read_token[4]) begin
       power <= square_sum[47:14];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == SEARCH) begin
+    if (state == SHIFT) begin
       half_power <= '0;
       quarter_power <= '0;
-    end else if (read_token[5]) begin
+    end else if (read_token[4]) begin
       half_power <= half_power + 39'(power);
-      if (read_inner[5]) begin
+      if (read_inner[4]) begin
         quarter_power <= quarter_power + 38'(power);
       end
     end
   end
 
-  // threshold products and decision
-  assign scaled_r0_16 = {scaled_r0, 4'd0};
-
   always_ff @(posedge clk) begin
-    if (state == DECIDE && decide_cycle == 2'd2) begin
-      censor_test <= 49'(scaled_r0_16) > first_product;
+    if (state == DECIDE && decide_cycle == 2'd0) begin
+      scaled_half <= 24'(half_power >> shift_power);
+      scaled_quarter <= 24'(quarter_power >> shift_power);
     end
   end
 
   // shared multipliers
-  always_comb begin
-    first_a = vector_im;
-    first_b = 24'(boundary_cosine);
-    if (state == NOTCH) begin
-      first_a = read_token[1] ? 25'(read_re) : 25'(read_im);
-      first_b = read_token[1] ? read_re : read_im;
-    end else if (state == DECIDE) begin
-      first_a = decide_cycle[0] ? {1'b0, 24'(half_power >> shift_r0)} : {1'b0, 24'(quarter_power >> shift_r0)};
-      first_b = decide_cycle[0] ? {8'd0, half_threshold} : {8'd0, censor_threshold};
-    end
-  end
+  // The multipliers run on a gated clock with their enables tied high, since
+  // a registered enable would fan out to some 300 pipeline flops.
+  ros_clock_gate u_multiply_gate (
+    .clk        (clk),
+    .enable     (multiply_enable),
+    .test_enable(scan_mode),
+    .gated_clk  (multiply_clk)
+  );
 
-  assign second_a = vector_re;
-  assign second_b = boundary_sine;
+  assign first_a = ({25{select_search}} & vector_im)
+      | ({25{read_token[1]}} & 25'(read_re))
+      | ({25{select_decide}} & {1'b0, scaled_quarter});
+  assign first_b = ({24{select_search}} & 24'(cosine_operand))
+      | ({24{read_token[1]}} & read_re)
+      | ({24{select_decide}} & {8'd0, censor_threshold});
+  assign second_a = ({25{select_search}} & vector_re)
+      | ({25{read_token[1]}} & 25'(read_im))
+      | ({25{select_decide}} & {1'b0, scaled_half});
+  assign second_b = ({24{select_search}} & 24'(sine_operand))
+      | ({24{read_token[1]}} & read_im)
+      | ({24{select_decide}} & {8'd0, half_threshold});
 
   ros_multiplier #(
     .A_WIDTH(25),
     .B_WIDTH(24)
   ) u_first (
-    .clk    (clk),
-    .enable (state != IDLE),
+    .clk    (multiply_clk),
+    .enable (1'b1),
     .a      (first_a),
     .b      (first_b),
     .product(first_product)
@@ -325,23 +372,26 @@ module ros_spectral_decision #(
 
   ros_multiplier #(
     .A_WIDTH(25),
-    .B_WIDTH(16)
+    .B_WIDTH(24)
   ) u_second (
-    .clk    (clk),
-    .enable (state == SEARCH),
+    .clk    (multiply_clk),
+    .enable (1'b1),
     .a      (second_a),
     .b      (second_b),
     .product(second_product)
   );
 
-  // results
+  // decision and results
+  assign scaled_r0_16 = {scaled_r0, 4'd0};
+  assign censor_test = 49'(scaled_r0_16) > first_product;
+
   always_comb begin
     logic [32:0] field_r0;
     logic [32:0] field_re;
     logic [32:0] field_im;
     field_r0 = saturate_field(r0_sum);
-    field_re = saturate_field(round_14(r1_re_sum));
-    field_im = saturate_field(round_14(r1_im_sum));
+    field_re = saturate_rounded(rounded_re);
+    field_im = saturate_rounded(rounded_im);
     next_fields = {field_im[31:0], field_re[31:0], field_r0[31:0]};
     next_saturated = {field_im[32], field_re[32], field_r0[32]};
   end
@@ -355,7 +405,7 @@ module ros_spectral_decision #(
 
   always_ff @(posedge result_clk) begin
     censored <= censor_test;
-    half <= !censor_test && 49'(scaled_r0_16) <= first_product;
+    half <= !censor_test && 49'(scaled_r0_16) <= second_product;
     fields <= next_fields;
     saturated <= next_saturated;
   end

@@ -6,6 +6,7 @@ module ros_spectral_power (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_mode,
+  input  logic               bin_next,
   input  logic               bin_valid,
   input  logic               bin_first,
   input  logic               bin_last,
@@ -20,12 +21,13 @@ module ros_spectral_power (
 
   import ros_tables_pkg::*;
 
-  localparam int DEPTH = 9;
+  localparam int DEPTH = 8;
 
   logic [DEPTH-1:0] token;
   logic [6:0]       first;
   logic [DEPTH-1:0] last;
-  logic             active;
+  logic             square_enable;
+  logic             rotation_enable;
 
   logic signed [23:0] square_operand;
   logic signed [47:0] square_product;
@@ -41,6 +43,8 @@ module ros_spectral_power (
   logic signed [55:0] r1_re_accumulated;
   logic signed [55:0] r1_im_accumulated;
 
+  logic square_clk;
+  logic rotation_clk;
   logic r0_clk;
   logic r1_re_clk;
   logic r1_im_clk;
@@ -54,24 +58,37 @@ module ros_spectral_power (
       token <= '0;
       first <= '0;
       last <= '0;
+      square_enable <= 1'b0;
+      rotation_enable <= 1'b0;
+      sums_valid <= 1'b0;
     end else begin
       token <= {token[DEPTH-2:0], bin_valid};
       first <= {first[5:0], bin_first};
       last <= {last[DEPTH-2:0], bin_last};
+      square_enable <= bin_next | bin_valid | (|token[2:0]);
+      rotation_enable <= |token[5:2];
+      sums_valid <= token[7] & last[7];
     end
   end
 
-  assign active = bin_valid | (|token[3:0]);
-
   // squares
   assign square_operand = token[0] ? bin_im : bin_re;
+
+  // Both multipliers run on gated clocks with their enables tied high, to keep
+  // a registered enable from fanning out to every pipeline flop.
+  ros_clock_gate u_square_gate (
+    .clk        (clk),
+    .enable     (square_enable),
+    .test_enable(scan_mode),
+    .gated_clk  (square_clk)
+  );
 
   ros_multiplier #(
     .A_WIDTH(24),
     .B_WIDTH(24)
   ) u_square (
-    .clk    (clk),
-    .enable (active),
+    .clk    (square_clk),
+    .enable (1'b1),
     .a      (square_operand),
     .b      (square_operand),
     .product(square_product)
@@ -93,14 +110,27 @@ module ros_spectral_power (
   end
 
   // rotation by the bin angle
-  assign twiddle = token[4] ? TWIDDLE_IM[power_index] : TWIDDLE_RE[power_index];
+  always_ff @(posedge clk) begin
+    if (token[2]) begin
+      twiddle <= TWIDDLE_RE[square_index];
+    end else if (token[3]) begin
+      twiddle <= TWIDDLE_IM[power_index];
+    end
+  end
+
+  ros_clock_gate u_rotation_gate (
+    .clk        (clk),
+    .enable     (rotation_enable),
+    .test_enable(scan_mode),
+    .gated_clk  (rotation_clk)
+  );
 
   ros_multiplier #(
     .A_WIDTH(35),
     .B_WIDTH(16)
   ) u_rotation (
-    .clk    (clk),
-    .enable (|token[6:3]),
+    .clk    (rotation_clk),
+    .enable (1'b1),
     .a      ({1'b0, power}),
     .b      (twiddle),
     .product(rotation_product)
@@ -194,7 +224,5 @@ module ros_spectral_power (
   always_ff @(posedge r1_im_copy_clk) begin
     r1_im_sum <= r1_im_accumulated;
   end
-
-  assign sums_valid = token[8] & last[8];
 
 endmodule

@@ -63,7 +63,12 @@ module ros_transform #(
   logic [6:0]         inner_position [3];
   logic signed [23:0] inner_data_re [3];
   logic signed [23:0] inner_data_im [3];
-  logic [6:0]         lookup_position;
+  logic               early_step_forward [6];
+  logic               early_step_inverse [6];
+  logic [6:0]         early_position [6];
+  logic [6:0]         early_lookup_position;
+  logic               early_lookup_step;
+  logic [6:0]         inner_early_position [2];
 
   function automatic logic signed [15:0] saturate(input logic signed [24:0] value);
     if (value > 25'sd32767) begin
@@ -124,13 +129,16 @@ module ros_transform #(
     .gated_clk  (input_clock)
   );
 
+  assign early_step_forward[0] = forward_step;
+  assign early_step_inverse[0] = inverse_step;
+  assign early_position[0] = forward_slot ? forward_next : inverse_next;
+
   always_ff @(posedge input_clock) begin
+    point_position[0] <= early_position[0];
     if (forward_slot) begin
-      point_position[0] <= forward_next;
       point_data_re[0] <= fwd_in_valid ? 24'(fwd_in_re) : 24'sd0;
       point_data_im[0] <= fwd_in_valid ? 24'(fwd_in_im) : 24'sd0;
     end else begin
-      point_position[0] <= inverse_next;
       point_data_re[0] <= inv_in_valid ? inv_in_re : 24'sd0;
       point_data_im[0] <= inv_in_valid ? inv_in_im : 24'sd0;
     end
@@ -148,28 +156,37 @@ module ros_transform #(
     end
   end
 
+  assign early_step_forward[1] = point_step_forward[0];
+  assign early_step_inverse[1] = point_step_inverse[0];
+  assign early_step_forward[4] = point_step_forward[3];
+  assign early_step_inverse[4] = point_step_inverse[3];
+
   // stage 1, -j folded into the differences
   ros_transform_stage #(
     .DELAY        (32),
     .FORWARD_WIDTH(19),
     .FOLD_ROTATION(1'b1)
   ) u_stage1 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (point_step[0]),
-    .in_step_forward (point_step_forward[0]),
-    .in_step_inverse (point_step_inverse[0]),
-    .in_position     (point_position[0]),
-    .in_re           (point_data_re[0]),
-    .in_im           (point_data_im[0]),
-    .out_step        (point_step[1]),
-    .out_step_forward(point_step_forward[1]),
-    .out_step_inverse(point_step_inverse[1]),
-    .out_position    (point_position[1]),
-    .out_re          (point_data_re[1]),
-    .out_im          (point_data_im[1]),
-    .next_position   ()
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
+    .early_step_forward (early_step_forward[0]),
+    .early_step_inverse (early_step_inverse[0]),
+    .early_position     (early_position[0]),
+    .in_step            (point_step[0]),
+    .in_step_forward    (point_step_forward[0]),
+    .in_step_inverse    (point_step_inverse[0]),
+    .in_position        (point_position[0]),
+    .in_re              (point_data_re[0]),
+    .in_im              (point_data_im[0]),
+    .out_step           (point_step[1]),
+    .out_step_forward   (point_step_forward[1]),
+    .out_step_inverse   (point_step_inverse[1]),
+    .out_position       (point_position[1]),
+    .out_re             (point_data_re[1]),
+    .out_im             (point_data_im[1]),
+    .next_position      (early_position[1]),
+    .early_next_position()
   );
 
   // stage 2 and W8
@@ -178,43 +195,53 @@ module ros_transform #(
     .FORWARD_WIDTH(20),
     .FOLD_ROTATION(1'b0)
   ) u_stage2 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (point_step[1]),
-    .in_step_forward (point_step_forward[1]),
-    .in_step_inverse (point_step_inverse[1]),
-    .in_position     (point_position[1]),
-    .in_re           (point_data_re[1]),
-    .in_im           (point_data_im[1]),
-    .out_step        (inner_step[0]),
-    .out_step_forward(inner_step_forward[0]),
-    .out_step_inverse(inner_step_inverse[0]),
-    .out_position    (inner_position[0]),
-    .out_re          (inner_data_re[0]),
-    .out_im          (inner_data_im[0]),
-    .next_position   ()
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
+    .early_step_forward (early_step_forward[1]),
+    .early_step_inverse (early_step_inverse[1]),
+    .early_position     (early_position[1]),
+    .in_step            (point_step[1]),
+    .in_step_forward    (point_step_forward[1]),
+    .in_step_inverse    (point_step_inverse[1]),
+    .in_position        (point_position[1]),
+    .in_re              (point_data_re[1]),
+    .in_im              (point_data_im[1]),
+    .out_step           (inner_step[0]),
+    .out_step_forward   (inner_step_forward[0]),
+    .out_step_inverse   (inner_step_inverse[0]),
+    .out_position       (inner_position[0]),
+    .out_re             (inner_data_re[0]),
+    .out_im             (inner_data_im[0]),
+    .next_position      (inner_early_position[0]),
+    .early_next_position()
   );
 
   ros_transform_constant_rotator #(
     .MODE_BIT     (3),
     .FORWARD_WIDTH(20)
   ) u_rotator2 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (inner_step[0]),
-    .in_step_forward (inner_step_forward[0]),
-    .in_step_inverse (inner_step_inverse[0]),
-    .in_position     (inner_position[0]),
-    .in_re           (inner_data_re[0]),
-    .in_im           (inner_data_im[0]),
-    .out_step        (point_step[2]),
-    .out_step_forward(point_step_forward[2]),
-    .out_step_inverse(point_step_inverse[2]),
-    .out_position    (point_position[2]),
-    .out_re          (point_data_re[2]),
-    .out_im          (point_data_im[2])
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
+    .early_step_inverse(point_step_inverse[1]),
+    .early_position    (inner_early_position[0]),
+    .in_step           (inner_step[0]),
+    .in_step_forward   (inner_step_forward[0]),
+    .in_step_inverse   (inner_step_inverse[0]),
+    .in_position       (inner_position[0]),
+    .in_re             (inner_data_re[0]),
+    .in_im             (inner_data_im[0]),
+    .out_step          (point_step[2]),
+    .out_step_forward  (point_step_forward[2]),
+    .out_step_inverse  (point_step_inverse[2]),
+    .out_position      (point_position[2]),
+    .out_re            (point_data_re[2]),
+    .out_im            (point_data_im[2]),
+    .next_step         (early_lookup_step),
+    .next_step_forward (early_step_forward[2]),
+    .next_step_inverse (early_step_inverse[2]),
+    .next_position     (early_position[2])
   );
 
   // stage 3 and W64
@@ -223,45 +250,53 @@ module ros_transform #(
     .FORWARD_WIDTH(21),
     .FOLD_ROTATION(1'b0)
   ) u_stage3 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (point_step[2]),
-    .in_step_forward (point_step_forward[2]),
-    .in_step_inverse (point_step_inverse[2]),
-    .in_position     (point_position[2]),
-    .in_re           (point_data_re[2]),
-    .in_im           (point_data_im[2]),
-    .out_step        (inner_step[1]),
-    .out_step_forward(inner_step_forward[1]),
-    .out_step_inverse(inner_step_inverse[1]),
-    .out_position    (inner_position[1]),
-    .out_re          (inner_data_re[1]),
-    .out_im          (inner_data_im[1]),
-    .next_position   (lookup_position)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
+    .early_step_forward (early_step_forward[2]),
+    .early_step_inverse (early_step_inverse[2]),
+    .early_position     (early_position[2]),
+    .in_step            (point_step[2]),
+    .in_step_forward    (point_step_forward[2]),
+    .in_step_inverse    (point_step_inverse[2]),
+    .in_position        (point_position[2]),
+    .in_re              (point_data_re[2]),
+    .in_im              (point_data_im[2]),
+    .out_step           (inner_step[1]),
+    .out_step_forward   (inner_step_forward[1]),
+    .out_step_inverse   (inner_step_inverse[1]),
+    .out_position       (inner_position[1]),
+    .out_re             (inner_data_re[1]),
+    .out_im             (inner_data_im[1]),
+    .next_position      (),
+    .early_next_position(early_lookup_position)
   );
 
   ros_transform_twiddle_rotator #(
     .FORWARD_WIDTH(21)
   ) u_rotator3 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .lookup_step     (point_step[2]),
-    .lookup_inverse  (point_step_inverse[2]),
-    .lookup_position (lookup_position),
-    .in_step         (inner_step[1]),
-    .in_step_forward (inner_step_forward[1]),
-    .in_step_inverse (inner_step_inverse[1]),
-    .in_position     (inner_position[1]),
-    .in_re           (inner_data_re[1]),
-    .in_im           (inner_data_im[1]),
-    .out_step        (point_step[3]),
-    .out_step_forward(point_step_forward[3]),
-    .out_step_inverse(point_step_inverse[3]),
-    .out_position    (point_position[3]),
-    .out_re          (point_data_re[3]),
-    .out_im          (point_data_im[3])
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_mode            (scan_mode),
+    .early_lookup_step    (early_lookup_step),
+    .early_lookup_inverse (early_step_inverse[2]),
+    .early_lookup_position(early_lookup_position),
+    .lookup_step          (point_step[2]),
+    .in_step              (inner_step[1]),
+    .in_step_forward      (inner_step_forward[1]),
+    .in_step_inverse      (inner_step_inverse[1]),
+    .in_position          (inner_position[1]),
+    .in_re                (inner_data_re[1]),
+    .in_im                (inner_data_im[1]),
+    .out_step             (point_step[3]),
+    .out_step_forward     (point_step_forward[3]),
+    .out_step_inverse     (point_step_inverse[3]),
+    .out_position         (point_position[3]),
+    .out_re               (point_data_re[3]),
+    .out_im               (point_data_im[3]),
+    .next_step_forward    (early_step_forward[3]),
+    .next_step_inverse    (early_step_inverse[3]),
+    .next_position        (early_position[3])
   );
 
   // stage 4, -j folded into the differences
@@ -270,22 +305,26 @@ module ros_transform #(
     .FORWARD_WIDTH(22),
     .FOLD_ROTATION(1'b1)
   ) u_stage4 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (point_step[3]),
-    .in_step_forward (point_step_forward[3]),
-    .in_step_inverse (point_step_inverse[3]),
-    .in_position     (point_position[3]),
-    .in_re           (point_data_re[3]),
-    .in_im           (point_data_im[3]),
-    .out_step        (point_step[4]),
-    .out_step_forward(point_step_forward[4]),
-    .out_step_inverse(point_step_inverse[4]),
-    .out_position    (point_position[4]),
-    .out_re          (point_data_re[4]),
-    .out_im          (point_data_im[4]),
-    .next_position   ()
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
+    .early_step_forward (early_step_forward[3]),
+    .early_step_inverse (early_step_inverse[3]),
+    .early_position     (early_position[3]),
+    .in_step            (point_step[3]),
+    .in_step_forward    (point_step_forward[3]),
+    .in_step_inverse    (point_step_inverse[3]),
+    .in_position        (point_position[3]),
+    .in_re              (point_data_re[3]),
+    .in_im              (point_data_im[3]),
+    .out_step           (point_step[4]),
+    .out_step_forward   (point_step_forward[4]),
+    .out_step_inverse   (point_step_inverse[4]),
+    .out_position       (point_position[4]),
+    .out_re             (point_data_re[4]),
+    .out_im             (point_data_im[4]),
+    .next_position      (early_position[4]),
+    .early_next_position()
   );
 
   // stage 5 and W8
@@ -294,43 +333,53 @@ module ros_transform #(
     .FORWARD_WIDTH(23),
     .FOLD_ROTATION(1'b0)
   ) u_stage5 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (point_step[4]),
-    .in_step_forward (point_step_forward[4]),
-    .in_step_inverse (point_step_inverse[4]),
-    .in_position     (point_position[4]),
-    .in_re           (point_data_re[4]),
-    .in_im           (point_data_im[4]),
-    .out_step        (inner_step[2]),
-    .out_step_forward(inner_step_forward[2]),
-    .out_step_inverse(inner_step_inverse[2]),
-    .out_position    (inner_position[2]),
-    .out_re          (inner_data_re[2]),
-    .out_im          (inner_data_im[2]),
-    .next_position   ()
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
+    .early_step_forward (early_step_forward[4]),
+    .early_step_inverse (early_step_inverse[4]),
+    .early_position     (early_position[4]),
+    .in_step            (point_step[4]),
+    .in_step_forward    (point_step_forward[4]),
+    .in_step_inverse    (point_step_inverse[4]),
+    .in_position        (point_position[4]),
+    .in_re              (point_data_re[4]),
+    .in_im              (point_data_im[4]),
+    .out_step           (inner_step[2]),
+    .out_step_forward   (inner_step_forward[2]),
+    .out_step_inverse   (inner_step_inverse[2]),
+    .out_position       (inner_position[2]),
+    .out_re             (inner_data_re[2]),
+    .out_im             (inner_data_im[2]),
+    .next_position      (inner_early_position[1]),
+    .early_next_position()
   );
 
   ros_transform_constant_rotator #(
     .MODE_BIT     (0),
     .FORWARD_WIDTH(23)
   ) u_rotator5 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (inner_step[2]),
-    .in_step_forward (inner_step_forward[2]),
-    .in_step_inverse (inner_step_inverse[2]),
-    .in_position     (inner_position[2]),
-    .in_re           (inner_data_re[2]),
-    .in_im           (inner_data_im[2]),
-    .out_step        (point_step[5]),
-    .out_step_forward(point_step_forward[5]),
-    .out_step_inverse(point_step_inverse[5]),
-    .out_position    (point_position[5]),
-    .out_re          (point_data_re[5]),
-    .out_im          (point_data_im[5])
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
+    .early_step_inverse(point_step_inverse[4]),
+    .early_position    (inner_early_position[1]),
+    .in_step           (inner_step[2]),
+    .in_step_forward   (inner_step_forward[2]),
+    .in_step_inverse   (inner_step_inverse[2]),
+    .in_position       (inner_position[2]),
+    .in_re             (inner_data_re[2]),
+    .in_im             (inner_data_im[2]),
+    .out_step          (point_step[5]),
+    .out_step_forward  (point_step_forward[5]),
+    .out_step_inverse  (point_step_inverse[5]),
+    .out_position      (point_position[5]),
+    .out_re            (point_data_re[5]),
+    .out_im            (point_data_im[5]),
+    .next_step         (),
+    .next_step_forward (early_step_forward[5]),
+    .next_step_inverse (early_step_inverse[5]),
+    .next_position     (early_position[5])
   );
 
   // stage 6
@@ -339,22 +388,26 @@ module ros_transform #(
     .FORWARD_WIDTH(24),
     .FOLD_ROTATION(1'b0)
   ) u_stage6 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
-    .in_step         (point_step[5]),
-    .in_step_forward (point_step_forward[5]),
-    .in_step_inverse (point_step_inverse[5]),
-    .in_position     (point_position[5]),
-    .in_re           (point_data_re[5]),
-    .in_im           (point_data_im[5]),
-    .out_step        (point_step[6]),
-    .out_step_forward(point_step_forward[6]),
-    .out_step_inverse(point_step_inverse[6]),
-    .out_position    (point_position[6]),
-    .out_re          (point_data_re[6]),
-    .out_im          (point_data_im[6]),
-    .next_position   ()
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
+    .early_step_forward (early_step_forward[5]),
+    .early_step_inverse (early_step_inverse[5]),
+    .early_position     (early_position[5]),
+    .in_step            (point_step[5]),
+    .in_step_forward    (point_step_forward[5]),
+    .in_step_inverse    (point_step_inverse[5]),
+    .in_position        (point_position[5]),
+    .in_re              (point_data_re[5]),
+    .in_im              (point_data_im[5]),
+    .out_step           (point_step[6]),
+    .out_step_forward   (point_step_forward[6]),
+    .out_step_inverse   (point_step_inverse[6]),
+    .out_position       (point_position[6]),
+    .out_re             (point_data_re[6]),
+    .out_im             (point_data_im[6]),
+    .next_position      (),
+    .early_next_position()
   );
 
   // forward output

@@ -10,6 +10,8 @@ module ros_transform_constant_rotator #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_mode,
+  input  logic               early_step_inverse,
+  input  logic [6:0]         early_position,
   input  logic               in_step,
   input  logic               in_step_forward,
   input  logic               in_step_inverse,
@@ -21,7 +23,11 @@ module ros_transform_constant_rotator #(
   output logic               out_step_inverse,
   output logic [6:0]         out_position,
   output logic signed [23:0] out_re,
-  output logic signed [23:0] out_im
+  output logic signed [23:0] out_im,
+  output logic               next_step,
+  output logic               next_step_forward,
+  output logic               next_step_inverse,
+  output logic [6:0]         next_position
 );
 
   import ros_tables_pkg::ROOT2_CONSTANT;
@@ -34,15 +40,22 @@ module ros_transform_constant_rotator #(
   endfunction
 
   localparam int PRODUCT_WIDTH = 38;
+  localparam int GROUP_WIDTH = 3;
+  localparam int GROUPS = (25 + GROUP_WIDTH - 1) / GROUP_WIDTH;
   localparam int TERMS = set_bits(ROOT2_CONSTANT);
   localparam logic [PRODUCT_WIDTH-1:0] HALF = PRODUCT_WIDTH'(8192);
   localparam logic [PRODUCT_WIDTH-1:0] NEGATED_HALF = PRODUCT_WIDTH'(ROOT2_CONSTANT + 8191);
 
-  logic                      inverse;
-  logic [1:0]                power;
-  logic signed [23:0]        minuend_re;
-  logic signed [23:0]        subtrahend_re;
+  logic [1:0]                early_power;
+  logic [GROUPS-1:0]         inverse;
+  logic [GROUPS-1:0][1:0]    power;
+  logic signed [24:0]        wide_re;
+  logic signed [24:0]        wide_im;
+  logic signed [24:0]        minuend_re;
+  logic signed [24:0]        subtrahend_re;
   logic signed [24:0]        sum;
+  logic signed [24:0]        negated_re;
+  logic signed [24:0]        raw_difference;
   logic signed [24:0]        difference;
   logic signed [24:0]        prepared_re;
   logic signed [24:0]        prepared_im;
@@ -57,7 +70,9 @@ module ros_transform_constant_rotator #(
   logic [6:0]                middle_position;
   logic signed [24:0]        middle_re;
   logic signed [24:0]        middle_im;
-  logic                      middle_multiply;
+  logic [GROUPS-1:0]         middle_multiply;
+  logic signed [23:0]        chosen_re;
+  logic signed [23:0]        chosen_im;
   logic                      middle_negate_re;
   logic                      middle_negate_im;
   logic [PRODUCT_WIDTH-1:0]  tree_re_sum;
@@ -90,9 +105,6 @@ module ros_transform_constant_rotator #(
     reduce = keep ? value : 24'(forward_value);
   endfunction
 
-  assign inverse = in_step_inverse;
-  assign power = in_position[MODE_BIT] ? {in_position[MODE_BIT+1], in_position[MODE_BIT+2]} : 2'd0;
-
   // clock gates
   ros_clock_gate u_first_gate (
     .clk        (clk),
@@ -108,49 +120,78 @@ module ros_transform_constant_rotator #(
     .gated_clk  (second_clock)
   );
 
+  // Channel and power are decoded a cycle early into one register per group
+  // of three bit slices, kept apart to bound the fanout of each select.
+  assign early_power = early_position[MODE_BIT] ? {early_position[MODE_BIT+1], early_position[MODE_BIT+2]} : 2'd0;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      inverse[group] <= early_step_inverse;
+      power[group] <= early_power;
+    end
+  end
+
   // Forward frames take b - a, inverse frames a - b. For the power 2 the
   // operand that is not negated is dropped, giving -a or -b.
-  assign minuend_re = inverse ? ((power == 2'd2) ? 24'sd0 : in_re) : in_im;
-  assign subtrahend_re = inverse ? in_im : in_re;
-  assign sum = in_re + in_im;
-  assign difference = ((power == 2'd2) && !inverse) ? -25'(in_re) : minuend_re - subtrahend_re;
+  assign wide_re = 25'(in_re);
+  assign wide_im = 25'(in_im);
+  assign sum = wide_re + wide_im;
+  assign negated_re = -wide_re;
+  assign raw_difference = minuend_re - subtrahend_re;
 
-  always_comb begin
-    prepared_re = 25'(in_re);
-    prepared_im = 25'(in_im);
-    multiply = 1'b0;
-    negate_re = 1'b0;
-    negate_im = 1'b0;
-    case (power)
-      2'd1: begin
-        prepared_re = inverse ? difference : sum;
-        prepared_im = inverse ? sum : difference;
-        multiply = 1'b1;
-      end
-      2'd2: begin
-        prepared_re = inverse ? difference : 25'(in_im);
-        prepared_im = inverse ? 25'(in_re) : difference;
-      end
-      2'd3: begin
-        prepared_re = inverse ? ~sum : difference;
-        prepared_im = inverse ? difference : ~sum;
-        multiply = 1'b1;
-        negate_re = inverse;
-        negate_im = !inverse;
-      end
-      default: begin
-      end
-    endcase
+  for (genvar bit_index = 0; bit_index < 25; bit_index++) begin : g_operand
+    localparam int GROUP = bit_index / GROUP_WIDTH;
+
+    logic       slice_inverse;
+    logic [1:0] slice_power;
+
+    assign slice_inverse = inverse[GROUP];
+    assign slice_power = power[GROUP];
+    assign minuend_re[bit_index] = slice_inverse ? ((slice_power == 2'd2) ? 1'b0 : wide_re[bit_index]) : wide_im[bit_index];
+    assign subtrahend_re[bit_index] = slice_inverse ? wide_im[bit_index] : wide_re[bit_index];
+    assign difference[bit_index] = ((slice_power == 2'd2) && !slice_inverse) ? negated_re[bit_index] : raw_difference[bit_index];
+
+    always_comb begin
+      prepared_re[bit_index] = wide_re[bit_index];
+      prepared_im[bit_index] = wide_im[bit_index];
+      case (slice_power)
+        2'd1: begin
+          prepared_re[bit_index] = slice_inverse ? difference[bit_index] : sum[bit_index];
+          prepared_im[bit_index] = slice_inverse ? sum[bit_index] : difference[bit_index];
+        end
+        2'd2: begin
+          prepared_re[bit_index] = slice_inverse ? difference[bit_index] : wide_im[bit_index];
+          prepared_im[bit_index] = slice_inverse ? wide_re[bit_index] : difference[bit_index];
+        end
+        2'd3: begin
+          prepared_re[bit_index] = slice_inverse ? ~sum[bit_index] : difference[bit_index];
+          prepared_im[bit_index] = slice_inverse ? difference[bit_index] : ~sum[bit_index];
+        end
+        default: begin
+        end
+      endcase
+    end
   end
+
+  assign multiply = power[0][0];
+  assign negate_re = (power[0] == 2'd3) && inverse[0];
+  assign negate_im = (power[0] == 2'd3) && !inverse[0];
 
   // operand level
   always_ff @(posedge first_clock) begin
     middle_position <= in_position;
     middle_re <= prepared_re;
     middle_im <= prepared_im;
-    middle_multiply <= multiply;
     middle_negate_re <= negate_re;
     middle_negate_im <= negate_im;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_multiply
+    (* keep *)
+    always_ff @(posedge first_clock) begin
+      middle_multiply[group] <= multiply;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,6 +211,11 @@ module ros_transform_constant_rotator #(
       out_step_inverse <= middle_step_inverse;
     end
   end
+
+  assign next_step = middle_step;
+  assign next_step_forward = middle_step_forward;
+  assign next_step_inverse = middle_step_inverse;
+  assign next_position = middle_position;
 
   // product level
   ros_booth_compressor_tree #(
@@ -208,10 +254,15 @@ module ros_transform_constant_rotator #(
     .sum     (scaled_im)
   );
 
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_result
+    assign chosen_re[bit_index] = middle_multiply[bit_index / GROUP_WIDTH] ? scaled_re[14+bit_index] : middle_re[bit_index];
+    assign chosen_im[bit_index] = middle_multiply[bit_index / GROUP_WIDTH] ? scaled_im[14+bit_index] : middle_im[bit_index];
+  end
+
   always_ff @(posedge second_clock) begin
     out_position <= middle_position;
-    out_re <= reduce(middle_multiply ? scaled_re[37:14] : middle_re[23:0], middle_step_inverse);
-    out_im <= reduce(middle_multiply ? scaled_im[37:14] : middle_im[23:0], middle_step_inverse);
+    out_re <= reduce(chosen_re, middle_step_inverse);
+    out_im <= reduce(chosen_im, middle_step_inverse);
   end
 
 endmodule

@@ -12,6 +12,9 @@ module ros_transform_stage #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_mode,
+  input  logic               early_step_forward,
+  input  logic               early_step_inverse,
+  input  logic [6:0]         early_position,
   input  logic               in_step,
   input  logic               in_step_forward,
   input  logic               in_step_inverse,
@@ -24,24 +27,40 @@ module ros_transform_stage #(
   output logic [6:0]         out_position,
   output logic signed [23:0] out_re,
   output logic signed [23:0] out_im,
-  output logic [6:0]         next_position
+  output logic [6:0]         next_position,
+  output logic [6:0]         early_next_position
 );
 
   localparam int DELAY_BIT = $clog2(DELAY);
   localparam int ROTATE_BIT = (DELAY_BIT > 0) ? DELAY_BIT - 1 : 0;
+  localparam int GROUP_WIDTH = 4;
+  localparam int GROUPS = 24 / GROUP_WIDTH;
 
-  logic                            inverse;
   logic                            forward_clock;
   logic                            inverse_clock;
   logic                            data_clock;
+  logic                            early_hold;
+  logic                            early_rotate;
+  logic [GROUPS-1:0]               select_inverse;
+  logic [GROUPS-1:0]               hold;
+  logic [GROUPS-1:0]               halve;
+  logic [GROUPS-1:0]               widen;
+  logic [GROUPS-1:0]               straight;
+  logic [GROUPS-1:0]               swap_forward;
+  logic [GROUPS-1:0]               swap_inverse;
+  logic [23:0]                     select_inverse_bits;
+  logic [23:0]                     hold_bits;
+  logic [23:0]                     halve_bits;
+  logic [23:0]                     widen_bits;
+  logic [23:0]                     straight_bits;
+  logic [23:0]                     swap_forward_bits;
+  logic [23:0]                     swap_inverse_bits;
   logic signed [FORWARD_WIDTH-1:0] forward_head_re;
   logic signed [FORWARD_WIDTH-1:0] forward_head_im;
   logic signed [23:0]              inverse_head_re;
   logic signed [23:0]              inverse_head_im;
   logic signed [23:0]              head_re;
   logic signed [23:0]              head_im;
-  logic                            pass;
-  logic                            rotate;
   logic signed [24:0]              sum_re_full;
   logic signed [24:0]              sum_im_full;
   logic signed [23:0]              difference_re_minuend;
@@ -51,22 +70,20 @@ module ros_transform_stage #(
   logic signed [23:0]              difference_im_subtrahend;
   logic signed [24:0]              difference_re_full;
   logic signed [24:0]              difference_im_full;
-  logic signed [23:0]              write_re;
-  logic signed [23:0]              write_im;
+  logic signed [23:0]              forward_write_re;
+  logic signed [23:0]              forward_write_im;
+  logic signed [23:0]              inverse_write_re;
+  logic signed [23:0]              inverse_write_im;
   logic [6:0]                      forward_count;
   logic [6:0]                      inverse_count;
   logic [6:0]                      count;
-  logic                            mark;
+  logic [6:0]                      early_count;
 
-  // Forward values are kept in FORWARD_WIDTH bits, inverse values in 24 bits
-  // after a halving.
-  function automatic logic signed [23:0] reduce(input logic signed [24:0] full, input logic halve);
+  function automatic logic signed [23:0] widened(input logic signed [24:0] full);
     logic signed [FORWARD_WIDTH-1:0] forward_value;
     forward_value = full[FORWARD_WIDTH-1:0];
-    reduce = halve ? full[24:1] : 24'(forward_value);
+    widened = 24'(forward_value);
   endfunction
-
-  assign inverse = in_step_inverse;
 
   // clock gates
   ros_clock_gate u_forward_gate (
@@ -90,14 +107,53 @@ module ros_transform_stage #(
     .gated_clk  (data_clock)
   );
 
+  // Datapath selects are decoded a cycle early and kept as one register per
+  // group of four bit slices. The copies must stay apart, because a single
+  // select flop would fan out to hundreds of muxes.
+  assign early_hold = early_position[6] | ~early_position[DELAY_BIT];
+  assign early_rotate = FOLD_ROTATION & early_position[ROTATE_BIT];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_inverse[group] <= early_step_inverse;
+      hold[group] <= early_hold;
+      halve[group] <= !early_hold && early_step_inverse;
+      widen[group] <= !early_hold && early_step_forward;
+    end
+
+    if (FOLD_ROTATION) begin : g_fold
+      (* keep *)
+      always_ff @(posedge clk) begin
+        straight[group] <= !early_rotate;
+        swap_forward[group] <= early_rotate && early_step_forward;
+        swap_inverse[group] <= early_rotate && early_step_inverse;
+      end
+    end else begin : g_plain
+      assign straight[group] = 1'b1;
+      assign swap_forward[group] = 1'b0;
+      assign swap_inverse[group] = 1'b0;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_bit_select
+    assign select_inverse_bits[bit_index] = select_inverse[bit_index / GROUP_WIDTH];
+    assign hold_bits[bit_index] = hold[bit_index / GROUP_WIDTH];
+    assign halve_bits[bit_index] = halve[bit_index / GROUP_WIDTH];
+    assign widen_bits[bit_index] = widen[bit_index / GROUP_WIDTH];
+    assign straight_bits[bit_index] = straight[bit_index / GROUP_WIDTH];
+    assign swap_forward_bits[bit_index] = swap_forward[bit_index / GROUP_WIDTH];
+    assign swap_inverse_bits[bit_index] = swap_inverse[bit_index / GROUP_WIDTH];
+  end
+
   // delay lines
   ros_transform_delay_line #(
     .DEPTH(DELAY),
     .WIDTH(FORWARD_WIDTH)
   ) u_forward_line (
     .clk     (forward_clock),
-    .write_re(write_re[FORWARD_WIDTH-1:0]),
-    .write_im(write_im[FORWARD_WIDTH-1:0]),
+    .write_re(forward_write_re[FORWARD_WIDTH-1:0]),
+    .write_im(forward_write_im[FORWARD_WIDTH-1:0]),
     .head_re (forward_head_re),
     .head_im (forward_head_im)
   );
@@ -107,20 +163,14 @@ module ros_transform_stage #(
     .WIDTH(24)
   ) u_inverse_line (
     .clk     (inverse_clock),
-    .write_re(write_re),
-    .write_im(write_im),
+    .write_re(inverse_write_re),
+    .write_im(inverse_write_im),
     .head_re (inverse_head_re),
     .head_im (inverse_head_im)
   );
 
-  // Each channel's own step flag picks its line, and the operand swaps below
-  // use the flags alternately, to split the select load between two flops.
-  assign head_re = ({24{in_step_inverse}} & inverse_head_re) | ({24{in_step_forward}} & 24'(forward_head_re));
-  assign head_im = ({24{in_step_inverse}} & inverse_head_im) | ({24{in_step_forward}} & 24'(forward_head_im));
-
-  // block half
-  assign pass = in_position[6] | ~in_position[DELAY_BIT];
-  assign rotate = FOLD_ROTATION & in_position[ROTATE_BIT];
+  assign head_re = (select_inverse_bits & inverse_head_re) | (~select_inverse_bits & 24'(forward_head_re));
+  assign head_im = (select_inverse_bits & inverse_head_im) | (~select_inverse_bits & 24'(forward_head_im));
 
   // sum, rounded for inverse frames
   ros_prefix_adder #(
@@ -128,7 +178,7 @@ module ros_transform_stage #(
   ) u_sum_re (
     .a       (25'(head_re)),
     .b       (25'(in_re)),
-    .carry_in(inverse),
+    .carry_in(in_step_inverse),
     .sum     (sum_re_full)
   );
 
@@ -137,28 +187,18 @@ module ros_transform_stage #(
   ) u_sum_im (
     .a       (25'(head_im)),
     .b       (25'(in_im)),
-    .carry_in(inverse),
+    .carry_in(in_step_inverse),
     .sum     (sum_im_full)
   );
 
   // The -j (or +j) rotation of a difference is made by taking the other part
   // in the other order. An inverse part that this negates is not rounded,
   // since -round_1(y) is floor(-y / 2).
-  always_comb begin
-    if (rotate) begin
-      difference_re_minuend = in_step_forward ? head_im : in_im;
-      difference_re_subtrahend = in_step_inverse ? head_im : in_im;
-      difference_re_round = 1'b0;
-      difference_im_minuend = in_step_inverse ? head_re : in_re;
-      difference_im_subtrahend = in_step_forward ? head_re : in_re;
-    end else begin
-      difference_re_minuend = head_re;
-      difference_re_subtrahend = in_re;
-      difference_re_round = inverse;
-      difference_im_minuend = head_im;
-      difference_im_subtrahend = in_im;
-    end
-  end
+  assign difference_re_minuend = (straight_bits & head_re) | (swap_forward_bits & head_im) | (swap_inverse_bits & in_im);
+  assign difference_re_subtrahend = (straight_bits & in_re) | (swap_forward_bits & in_im) | (swap_inverse_bits & head_im);
+  assign difference_im_minuend = (straight_bits & head_im) | (swap_forward_bits & in_re) | (swap_inverse_bits & head_re);
+  assign difference_im_subtrahend = (straight_bits & in_im) | (swap_forward_bits & head_re) | (swap_inverse_bits & in_re);
+  assign difference_re_round = straight[0] & in_step_inverse;
 
   ros_transform_subtractor #(
     .WIDTH(25)
@@ -174,17 +214,25 @@ module ros_transform_stage #(
   ) u_difference_im (
     .a         (25'(difference_im_minuend)),
     .b         (25'(difference_im_subtrahend)),
-    .round_bit (inverse),
+    .round_bit (in_step_inverse),
     .difference(difference_im_full)
   );
 
-  assign write_re = pass ? in_re : reduce(difference_re_full, !in_step_forward);
-  assign write_im = pass ? in_im : reduce(difference_im_full, !in_step_forward);
+  // Each line only clocks for its own channel, so it takes its own form of
+  // the difference.
+  assign forward_write_re = (hold_bits & in_re) | (~hold_bits & difference_re_full[23:0]);
+  assign forward_write_im = (hold_bits & in_im) | (~hold_bits & difference_im_full[23:0]);
+  assign inverse_write_re = (hold_bits & in_re) | (~hold_bits & difference_re_full[24:1]);
+  assign inverse_write_im = (hold_bits & in_im) | (~hold_bits & difference_im_full[24:1]);
 
   // position count
-  assign count = ({7{in_step_inverse}} & inverse_count) | ({7{in_step_forward}} & forward_count);
-  assign mark = in_position == 7'(DELAY);
-  assign next_position = mark ? 7'd0 : count[6] ? count : count + 7'd1;
+  assign count = in_step_inverse ? inverse_count : forward_count;
+  assign next_position = (in_position == 7'(DELAY)) ? 7'd0 : count[6] ? count : count + 7'd1;
+
+  // The count of the channel that steps next cycle is already settled, since
+  // a channel never steps in two cycles running.
+  assign early_count = early_step_inverse ? inverse_count : forward_count;
+  assign early_next_position = (early_position == 7'(DELAY)) ? 7'd0 : early_count[6] ? early_count : early_count + 7'd1;
 
   always_ff @(posedge forward_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,8 +253,8 @@ module ros_transform_stage #(
   // stage output
   always_ff @(posedge data_clock) begin
     out_position <= next_position;
-    out_re <= pass ? head_re : reduce(sum_re_full, inverse);
-    out_im <= pass ? head_im : reduce(sum_im_full, inverse);
+    out_re <= (hold_bits & head_re) | (halve_bits & sum_re_full[24:1]) | (widen_bits & widened(sum_re_full));
+    out_im <= (hold_bits & head_im) | (halve_bits & sum_im_full[24:1]) | (widen_bits & widened(sum_im_full));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

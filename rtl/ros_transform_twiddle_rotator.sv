@@ -1,19 +1,19 @@
-// General rotation by W64^e after stage 3, e = (p & 7) bitrev3(p >> 3). Three
-// products give the four: with k1 = C (a + b), k2 = b (C - S) and
-// k3 = a (C + S) the result is re = round_14(k1 - k2), im = round_14(k1 - k3).
-// Inverse frames take the conjugate, -S in place of S, by swapping C - S and
-// C + S. The coefficients are looked up from the stage's next position and
-// registered beside its output, the products take two levels and the
-// differences with round_14 a third.
+// General rotation by W64^e after stage 3, e = (p & 7) bitrev3(p >> 3), as
+// four products: re = round_14(a C + b S), im = round_14(b C - a S). Inverse
+// frames take the conjugate by looking up -S in place of S. The exponent is
+// formed a cycle ahead from the stage's early position and the coefficients
+// are registered beside the stage output, then the products take two levels
+// and the sums with round_14 a third.
 module ros_transform_twiddle_rotator #(
   parameter int FORWARD_WIDTH = 21
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_mode,
+  input  logic               early_lookup_step,
+  input  logic               early_lookup_inverse,
+  input  logic [6:0]         early_lookup_position,
   input  logic               lookup_step,
-  input  logic               lookup_inverse,
-  input  logic [6:0]         lookup_position,
   input  logic               in_step,
   input  logic               in_step_forward,
   input  logic               in_step_inverse,
@@ -25,7 +25,10 @@ module ros_transform_twiddle_rotator #(
   output logic               out_step_inverse,
   output logic [6:0]         out_position,
   output logic signed [23:0] out_re,
-  output logic signed [23:0] out_im
+  output logic signed [23:0] out_im,
+  output logic               next_step_forward,
+  output logic               next_step_inverse,
+  output logic [6:0]         next_position
 );
 
   import ros_tables_pkg::TWIDDLE_RE;
@@ -33,27 +36,27 @@ module ros_transform_twiddle_rotator #(
 
   localparam logic signed [41:0] HALF = 42'sd8192;
 
-  function automatic logic [63:0][15:0] combined_table(input logic add_sine);
+  function automatic logic [63:0][15:0] negated_table();
     for (int entry = 0; entry < 64; entry++) begin
-      combined_table[entry] = add_sine ? TWIDDLE_RE[entry] + TWIDDLE_IM[entry] : TWIDDLE_RE[entry] - TWIDDLE_IM[entry];
+      negated_table[entry] = -TWIDDLE_IM[entry];
     end
   endfunction
 
-  localparam logic [63:0][15:0] COSINE_MINUS_SINE = combined_table(1'b0);
-  localparam logic [63:0][15:0] COSINE_PLUS_SINE = combined_table(1'b1);
+  localparam logic [63:0][15:0] NEGATED_SINE = negated_table();
 
-  logic [5:0]                exponent;
+  logic                      exponent_clock;
   logic                      lookup_clock;
   logic                      product_clock;
   logic                      output_clock;
   logic                      product_enable;
-  logic signed [15:0]        cosine;
-  logic signed [15:0]        cosine_minus_sine;
-  logic signed [15:0]        cosine_plus_sine;
-  logic [24:0]               operand_sum;
-  logic signed [40:0]        sum_cosine;
-  logic signed [39:0]        imag_difference;
-  logic signed [39:0]        real_sum;
+  logic [5:0]                exponent;
+  logic                      exponent_inverse;
+  logic [1:0][15:0]          cosine;
+  logic [1:0][15:0]          sine;
+  logic signed [39:0]        real_cosine;
+  logic signed [39:0]        imag_sine;
+  logic signed [39:0]        imag_cosine;
+  logic signed [39:0]        real_sine;
   logic                      first_step;
   logic                      first_step_forward;
   logic                      first_step_inverse;
@@ -73,9 +76,21 @@ module ros_transform_twiddle_rotator #(
     reduce = keep ? value : 24'(forward_value);
   endfunction
 
-  // coefficient lookup
-  assign exponent = {3'd0, lookup_position[2:0]} * {3'd0, lookup_position[3], lookup_position[4], lookup_position[5]};
+  // exponent, a cycle ahead
+  ros_clock_gate u_exponent_gate (
+    .clk        (clk),
+    .enable     (early_lookup_step),
+    .test_enable(scan_mode),
+    .gated_clk  (exponent_clock)
+  );
 
+  always_ff @(posedge exponent_clock) begin
+    exponent <= {3'd0, early_lookup_position[2:0]}
+        * {3'd0, early_lookup_position[3], early_lookup_position[4], early_lookup_position[5]};
+    exponent_inverse <= early_lookup_inverse;
+  end
+
+  // coefficient lookup
   ros_clock_gate u_lookup_gate (
     .clk        (clk),
     .enable     (lookup_step),
@@ -83,10 +98,14 @@ module ros_transform_twiddle_rotator #(
     .gated_clk  (lookup_clock)
   );
 
-  always_ff @(posedge lookup_clock) begin
-    cosine <= TWIDDLE_RE[exponent];
-    cosine_minus_sine <= lookup_inverse ? COSINE_PLUS_SINE[exponent] : COSINE_MINUS_SINE[exponent];
-    cosine_plus_sine <= lookup_inverse ? COSINE_MINUS_SINE[exponent] : COSINE_PLUS_SINE[exponent];
+  // One coefficient copy per pair of multipliers, to halve the load on each
+  // Booth recoder input.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_coefficient
+    (* keep *)
+    always_ff @(posedge lookup_clock) begin
+      cosine[copy] <= TWIDDLE_RE[exponent];
+      sine[copy] <= exponent_inverse ? NEGATED_SINE[exponent] : TWIDDLE_IM[exponent];
+    end
   end
 
   // products
@@ -105,46 +124,48 @@ module ros_transform_twiddle_rotator #(
     .gated_clk  (product_clock)
   );
 
-  ros_prefix_adder #(
-    .WIDTH(25)
-  ) u_operand_adder (
-    .a       (25'(in_re)),
-    .b       (25'(in_im)),
-    .carry_in(1'b0),
-    .sum     (operand_sum)
-  );
-
-  ros_multiplier #(
-    .A_WIDTH(25),
-    .B_WIDTH(16)
-  ) u_sum_cosine (
-    .clk    (product_clock),
-    .enable (1'b1),
-    .a      (operand_sum),
-    .b      (cosine),
-    .product(sum_cosine)
-  );
-
   ros_multiplier #(
     .A_WIDTH(24),
     .B_WIDTH(16)
-  ) u_imag_difference (
-    .clk    (product_clock),
-    .enable (1'b1),
-    .a      (in_im),
-    .b      (cosine_minus_sine),
-    .product(imag_difference)
-  );
-
-  ros_multiplier #(
-    .A_WIDTH(24),
-    .B_WIDTH(16)
-  ) u_real_sum (
+  ) u_real_cosine (
     .clk    (product_clock),
     .enable (1'b1),
     .a      (in_re),
-    .b      (cosine_plus_sine),
-    .product(real_sum)
+    .b      (cosine[0]),
+    .product(real_cosine)
+  );
+
+  ros_multiplier #(
+    .A_WIDTH(24),
+    .B_WIDTH(16)
+  ) u_imag_sine (
+    .clk    (product_clock),
+    .enable (1'b1),
+    .a      (in_im),
+    .b      (sine[0]),
+    .product(imag_sine)
+  );
+
+  ros_multiplier #(
+    .A_WIDTH(24),
+    .B_WIDTH(16)
+  ) u_imag_cosine (
+    .clk    (product_clock),
+    .enable (1'b1),
+    .a      (in_im),
+    .b      (cosine[1]),
+    .product(imag_cosine)
+  );
+
+  ros_multiplier #(
+    .A_WIDTH(24),
+    .B_WIDTH(16)
+  ) u_real_sine (
+    .clk    (product_clock),
+    .enable (1'b1),
+    .a      (in_re),
+    .b      (sine[1]),
+    .product(real_sine)
   );
 
   // The positions ride on the product clock, which ticks whenever a sample
@@ -178,9 +199,13 @@ module ros_transform_twiddle_rotator #(
     end
   end
 
+  assign next_step_forward = second_step_forward;
+  assign next_step_inverse = second_step_inverse;
+  assign next_position = second_position;
+
   // sums
-  assign total_re = 42'(sum_cosine) - 42'(imag_difference) + HALF;
-  assign total_im = 42'(sum_cosine) - 42'(real_sum) + HALF;
+  assign total_re = 42'(real_cosine) + 42'(imag_sine) + HALF;
+  assign total_im = 42'(imag_cosine) - 42'(real_sine) + HALF;
 
   ros_clock_gate u_output_gate (
     .clk        (clk),
