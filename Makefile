@@ -3,8 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/fifer_ros.toml
 
-.PHONY: all ci tables cases model-test bench signoff-quick signoff-early signoff \
-	check-floorplan views clean
+.PHONY: all ci tables cases model-test signoff-quick signoff-early signoff clean
 
 all: place
 
@@ -22,12 +21,17 @@ model-test:
 # Bench on the RTL
 include tb/bench.mk
 
+# Project checks
+include scripts/scripts.mk
+
 # Flow stages
 include flow/flow.mk
 
 # Sign-off
+PLACED_ODB := build/flow/results/ihp-sg13g2/fifer_ros/base/3_place.odb
+
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
@@ -35,7 +39,7 @@ signoff-early: place
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
-ci: model-test signoff-quick place check-placed signoff-early check-floorplan
+ci: model-test signoff-quick place signoff-early
 
 clean:
 	rm -rf build/flow build/bench build/signoff

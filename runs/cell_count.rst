@@ -7,11 +7,11 @@ every unit below its top-level instance. The cells exclude the six SRAM macros. 
 is the Liberty area of the standard cells before scan replacement, clock tree, buffering
 and repair, so the placed block will be larger.
 
-At SHARE = 2 the block has 74,573 cells, 12,298 of them flops, in 1.27 mm2 of standard
-cells, plus 6 macros in 0.30 mm2. That is 2.3 times the 32,000 cells of the
-requirements.
+At SHARE = 2 the block has 77,649 cells, 12,527 of them flops, in 1.31 mm2 of standard
+cells, plus 6 macros in 0.30 mm2. That is 2.4 times the 32,000 cells of the
+requirements, and above the sign-off ceiling of 64,000 placed cells.
 
-At SHARE = 3 the block has 74,525 cells (-48) and 12,298 flops in 1.27 mm2. The sharing
+At SHARE = 3 the block has 77,602 cells (-47) and 12,527 flops in 1.31 mm2. The sharing
 factor changes only the schedules in this RTL, since every unit keeps the same
 arithmetic at both values.
 
@@ -40,19 +40,19 @@ arithmetic at both values.
      - 336
      - 65,227
    * - Transform engine
-     - 28,455
+     - 28,475
      - 6,866
-     - 560,673
-     - 28,474
+     - 560,861
+     - 28,461
      - 6,866
-     - 560,858
+     - 560,823
    * - Spectral stage
-     - 22,814
-     - 1,942
-     - 320,390
-     - 22,775
-     - 1,942
-     - 320,337
+     - 25,870
+     - 2,171
+     - 359,224
+     - 25,865
+     - 2,171
+     - 359,228
    * - Trip-2 path
      - 13,745
      - 1,077
@@ -89,9 +89,9 @@ arithmetic at both values.
      - 0
      - 7
    * - Total
-     - 74,573
-     - 12,298
-     - 1,268,257
-     - 74,525
-     - 12,298
-     - 1,268,239
+     - 77,649
+     - 12,527
+     - 1,307,281
+     - 77,602
+     - 12,527
+     - 1,307,096
