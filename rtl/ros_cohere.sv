@@ -2,7 +2,9 @@
 // rounded to 18 bits, five cycles after it arrives. Two multipliers serve the
 // four products, the real pair in the first cycle and the imaginary pair in
 // the next. The real pair takes the negated imaginary coefficient, so one adder
-// forms both sums without a subtraction.
+// forms both sums without a subtraction. The coefficient operands are
+// registers that change between the passes, so no select sits before the
+// multipliers.
 module ros_cohere #(
   parameter int SHARE = 2
 ) (
@@ -63,9 +65,7 @@ module ros_cohere #(
   // Operands, held still between samples
   logic signed [15:0] operand_i;
   logic signed [15:0] operand_q;
-  logic signed [15:0] coefficient_re;
   logic signed [15:0] coefficient_im;
-  logic signed [15:0] coefficient_im_negated;
   logic               operand_clock;
 
   ros_clock_gate u_operand_gate (
@@ -76,28 +76,39 @@ module ros_cohere #(
   );
 
   always_ff @(posedge operand_clock) begin
+    operand_i <= sample_i;
+    operand_q <= sample_q;
+    coefficient_im <= COHERE_IM[sample_index];
+  end
+
+  // Coefficients of each pass
+  // First pass cr and -ci, second pass ci and cr.
+  logic signed [15:0] coefficient_i;
+  logic signed [15:0] coefficient_q;
+  logic               coefficient_clock;
+
+  ros_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (sample_valid | stage_valid[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (coefficient_clock)
+  );
+
+  always_ff @(posedge coefficient_clock) begin
     if (sample_valid) begin
-      operand_i <= sample_i;
-      operand_q <= sample_q;
-      coefficient_re <= COHERE_RE[sample_index];
-      coefficient_im <= COHERE_IM[sample_index];
-      coefficient_im_negated <= COHERE_IM_NEGATED[sample_index];
+      coefficient_i <= COHERE_RE[sample_index];
+      coefficient_q <= COHERE_IM_NEGATED[sample_index];
+    end else begin
+      coefficient_i <= coefficient_im;
+      coefficient_q <= coefficient_i;
     end
   end
 
   // Shared products
-  // First pass I*cr and -Q*ci, second pass I*ci and Q*cr. Both multipliers
-  // stop clocking between samples.
-  logic               second_pass;
-  logic signed [15:0] coefficient_i;
-  logic signed [15:0] coefficient_q;
+  // Both multipliers stop clocking between samples.
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
   logic               multiply_clock;
-
-  assign second_pass = stage_valid[1];
-  assign coefficient_i = second_pass ? coefficient_im : coefficient_re;
-  assign coefficient_q = second_pass ? coefficient_re : coefficient_im_negated;
 
   ros_clock_gate u_multiply_gate (
     .clk         (clk),
@@ -111,7 +122,7 @@ module ros_cohere #(
     .B_WIDTH (16)
   ) u_multiplier_i (
     .clk     (multiply_clock),
-    .enable  (multiply_enable),
+    .enable  (1'b1),
     .a       (operand_i),
     .b       (coefficient_i),
     .product (product_i)
@@ -122,7 +133,7 @@ module ros_cohere #(
     .B_WIDTH (16)
   ) u_multiplier_q (
     .clk     (multiply_clock),
-    .enable  (multiply_enable),
+    .enable  (1'b1),
     .a       (operand_q),
     .b       (coefficient_q),
     .product (product_q)
@@ -179,9 +190,7 @@ module ros_cohere #(
   );
 
   always_ff @(posedge real_clock) begin
-    if (stage_valid[2]) begin
-      real_part <= saturated;
-    end
+    real_part <= saturated;
   end
 
   ros_clock_gate u_output_gate (
@@ -192,10 +201,8 @@ module ros_cohere #(
   );
 
   always_ff @(posedge output_clock) begin
-    if (stage_valid[3]) begin
-      fwd_in_re <= real_part;
-      fwd_in_im <= saturated;
-    end
+    fwd_in_re <= real_part;
+    fwd_in_im <= saturated;
   end
 
 endmodule

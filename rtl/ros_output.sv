@@ -37,8 +37,11 @@ module ros_output (
   logic       read_slot;
   logic [1:0] beat;
   logic [SLOTS-1:0] slot_load;
+  logic       available;
+  logic       load;
   logic       take_beat;
   logic       last_beat;
+  logic       last_taken;
   logic       output_active;
   logic       output_clk;
   logic       res_censored;
@@ -50,10 +53,15 @@ module ros_output (
   logic [63:0] next_beat;
 
   // slots reserved or stored
-  assign take_beat = (!res_valid || res_ready) && stored != '0;
+  // A dwell whose last beat was taken leaves the counts a cycle later, which
+  // keeps res_ready off every path but the output register and the beat
+  // counter. Until then available discounts it, and result_space rises late.
+  assign available = stored != {1'b0, last_taken};
+  assign load = !res_valid || res_ready;
+  assign take_beat = load && available;
   assign last_beat = take_beat && beat == 2'd3;
-  assign occupied_next = occupied + 2'(trip2_reserve) - 2'(last_beat);
-  assign stored_next = stored + 2'(record_release) - 2'(last_beat);
+  assign occupied_next = occupied + 2'(trip2_reserve) - 2'(last_taken);
+  assign stored_next = stored + 2'(record_release) - 2'(last_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,6 +73,7 @@ module ros_output (
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       beat <= '0;
+      last_taken <= 1'b0;
       output_active <= 1'b0;
       count_dwells <= 1'b0;
       count_censored <= 1'b0;
@@ -79,11 +88,12 @@ module ros_output (
       if (trip2_done) begin
         write_slot <= !write_slot;
       end
+      last_taken <= last_beat;
       if (take_beat) begin
         beat <= beat + 2'd1;
-        if (beat == 2'd3) begin
-          read_slot <= !read_slot;
-        end
+      end
+      if (last_beat) begin
+        read_slot <= !read_slot;
       end
       output_active <= stored_next != '0 || stored != '0 || res_valid;
       count_dwells <= res_valid && res_ready && res_last;
@@ -140,15 +150,16 @@ module ros_output (
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-    end else if (!res_valid || res_ready) begin
-      res_valid <= stored != '0;
+      res_last <= 1'b0;
+    end else if (load) begin
+      res_valid <= available;
+      res_last <= beat == 2'd3;
     end
   end
 
   always_ff @(posedge output_clk) begin
-    if (take_beat) begin
+    if (load) begin
       res_data <= next_beat;
-      res_last <= beat == 2'd3;
       res_censored <= slot_flags[read_slot][10];
     end
   end

@@ -1,6 +1,7 @@
 // 56-bit accumulator that saturates at every addition. The add and the
-// overflow check close in one cycle, so the carries come from a Kogge-Stone
-// prefix tree and the overflow is read from the last two carries.
+// overflow check close in one cycle. The carries of the addend's width come
+// from a Kogge-Stone prefix tree, and the bits above it only count up or down
+// by one, using all-ones and all-zeros prefixes of the sum itself.
 module ros_saturating_accumulator #(
   parameter int ADDEND_WIDTH = 48
 ) (
@@ -13,33 +14,34 @@ module ros_saturating_accumulator #(
 );
 
   localparam int WIDTH = 56;
-  localparam int LEVELS = 6;
+  localparam int LOW = ADDEND_WIDTH;
+  localparam int LEVELS = $clog2(LOW);
 
-  logic [WIDTH-1:0] operand_a;
-  logic [WIDTH-1:0] operand_b;
-  logic [WIDTH-1:0] propagate;
-  logic [WIDTH-1:0] generate_bit;
-  logic [WIDTH-1:0] group_generate [LEVELS+1];
-  logic [WIDTH-1:0] group_propagate [LEVELS+1];
-  logic [WIDTH:0]   carry;
-  logic [WIDTH-1:0] raw_sum;
+  logic [LOW-1:0]   propagate;
+  logic [LOW-1:0]   generate_bit;
+  logic [LOW-1:0]   group_generate [LEVELS+1];
+  logic [LOW-1:0]   group_propagate [LEVELS+1];
+  logic [LOW:0]     carry;
+  logic [LOW-1:0]   low_sum;
+  logic [WIDTH-1:LOW] ones_below;
+  logic [WIDTH-1:LOW] zeros_below;
+  logic             count_up;
+  logic             count_down;
+  logic [WIDTH-1:LOW] high_sum;
   logic             overflow;
+  logic [WIDTH-1:0] saturated;
   logic [WIDTH-1:0] next_sum;
 
-  // operands
-  assign operand_a = clear ? '0 : sum;
-  assign operand_b = WIDTH'(addend);
+  // addend width
+  assign propagate = sum[LOW-1:0] ^ addend;
+  assign generate_bit = sum[LOW-1:0] & addend;
 
-  assign propagate = operand_a ^ operand_b;
-  assign generate_bit = operand_a & operand_b;
-
-  // prefix tree
   assign group_generate[0] = generate_bit;
   assign group_propagate[0] = propagate;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
-    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    for (genvar bit_index = 0; bit_index < LOW; bit_index++) begin : g_bit
       if (bit_index >= SPAN) begin : g_combine
         assign group_generate[level+1][bit_index] = group_generate[level][bit_index]
             | (group_propagate[level][bit_index] & group_generate[level][bit_index-SPAN]);
@@ -53,12 +55,33 @@ module ros_saturating_accumulator #(
   end
 
   assign carry[0] = 1'b0;
-  assign carry[WIDTH:1] = group_generate[LEVELS];
-  assign raw_sum = propagate ^ carry[WIDTH-1:0];
+  assign carry[LOW:1] = group_generate[LEVELS];
+  assign low_sum = propagate ^ carry[LOW-1:0];
+
+  // bits above, +1, 0 or -1
+  // The sign-extended addend adds all ones above its width, so the carry out
+  // of the low part decides between the sum, its increment and its decrement.
+  assign ones_below[LOW] = 1'b1;
+  assign zeros_below[LOW] = 1'b1;
+
+  for (genvar bit_index = LOW + 1; bit_index < WIDTH; bit_index++) begin : g_high
+    assign ones_below[bit_index] = &sum[bit_index-1:LOW];
+    assign zeros_below[bit_index] = ~|sum[bit_index-1:LOW];
+  end
+
+  assign count_up = !addend[LOW-1] && carry[LOW];
+  assign count_down = addend[LOW-1] && !carry[LOW];
+  assign high_sum = sum[WIDTH-1:LOW] ^ ((count_up ? ones_below : '0) | (count_down ? zeros_below : '0));
 
   // saturation
-  assign overflow = carry[WIDTH] ^ carry[WIDTH-1];
-  assign next_sum = overflow ? {operand_a[WIDTH-1], {(WIDTH-1){~operand_a[WIDTH-1]}}} : raw_sum;
+  assign overflow = (count_up && !sum[WIDTH-1] && ones_below[WIDTH-1])
+      || (count_down && sum[WIDTH-1] && zeros_below[WIDTH-1]);
+  assign saturated = overflow ? {sum[WIDTH-1], {(WIDTH-1){~sum[WIDTH-1]}}} : {high_sum, low_sum};
+
+  // Clear selects the addend after the adder instead of zeroing the operand,
+  // which keeps its wide fanout off the carry path. The addend must be
+  // narrower than 56 bits, so that sat56(0 + addend) is the addend itself.
+  assign next_sum = clear ? WIDTH'(addend) : saturated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
