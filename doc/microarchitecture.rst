@@ -144,3 +144,22 @@ The rotations after stages 1 and 4 are swaps and negations. Those after stages
 2 and 5 multiply by the constant K with shift-and-add logic. The one general
 rotation after stage 3 uses a complex multiplier of four 24x16 products,
 pipelined, shared by both channels.
+
+Trip-2 path
+-----------
+
+The recoherence table holds only four distinct values, because n^2 mod 16 is
+0, 1, 4 or 9. Each sample is swapped and negated by n mod 8, and the remaining
+rotation by exp(j pi/8) is a shift-and-add constant multiplication through the
+project's compressor tree and prefix adder, over two cycles. The results equal
+the table's q15 products with round_15 and sat_16 exactly. The trip-2 R(0) and
+R(1) products use three multipliers on a gated clock, with registered
+operands.
+
+Result port
+-----------
+
+``res_ready`` drives only the hold enable of the 66 result flops and a shallow
+pop (the beat counter and a flag for a transferred last beat). The FIFO's
+occupancy and ``result_space`` follow one cycle later. ``res_data`` may change
+while ``res_valid`` is low.
