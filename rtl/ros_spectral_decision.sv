@@ -58,6 +58,9 @@ module ros_spectral_decision #(
 
   logic signed [23:0] shifted_re;
   logic signed [23:0] shifted_im;
+  logic signed [23:0] next_shifted_re;
+  logic signed [23:0] next_shifted_im;
+  logic               negate_held;
   logic               negate;
   logic signed [24:0] vector_re;
   logic signed [24:0] vector_im;
@@ -242,15 +245,21 @@ module ros_spectral_decision #(
   end
 
   // normalization of R1_1 and R0_1
+  assign next_shifted_re = 24'(r1_re_sum >>> shift_r1);
+  assign next_shifted_im = 24'(r1_im_sum >>> shift_im);
+
+  // The half-plane test is taken with the shift, so the negation that
+  // follows starts from a register.
   always_ff @(posedge clk) begin
     if (state == SHIFT) begin
-      shifted_re <= 24'(r1_re_sum >>> shift_r1);
-      shifted_im <= 24'(r1_im_sum >>> shift_im);
+      shifted_re <= next_shifted_re;
+      shifted_im <= next_shifted_im;
+      negate_held <= next_shifted_im[23] | (next_shifted_im == '0 & next_shifted_re[23]);
       scaled_r0 <= 24'(r0_sum >> shift_r0);
     end
   end
 
-  assign negate = shifted_im[23] | (shifted_im == '0 & shifted_re[23]);
+  assign negate = negate_held;
 
   always_ff @(posedge clk) begin
     if (state == NEGATE) begin

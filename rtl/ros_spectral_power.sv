@@ -21,10 +21,10 @@ module ros_spectral_power (
 
   import ros_tables_pkg::*;
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 9;
 
   logic [DEPTH-1:0] token;
-  logic [6:0]       first;
+  logic [7:0]       first;
   logic [DEPTH-1:0] last;
   logic             square_enable;
   logic             rotation_enable;
@@ -35,6 +35,7 @@ module ros_spectral_power (
   logic        [47:0] square_sum;
   logic        [33:0] power;
   logic        [5:0]  square_index;
+  logic        [5:0]  square_index_late;
   logic        [5:0]  power_index;
   logic signed [15:0] twiddle;
   logic signed [50:0] rotation_product;
@@ -63,16 +64,20 @@ module ros_spectral_power (
       sums_valid <= 1'b0;
     end else begin
       token <= {token[DEPTH-2:0], bin_valid};
-      first <= {first[5:0], bin_first};
+      first <= {first[6:0], bin_first};
       last <= {last[DEPTH-2:0], bin_last};
-      square_enable <= bin_next | bin_valid | (|token[2:0]);
-      rotation_enable <= |token[5:2];
-      sums_valid <= token[7] & last[7];
+      square_enable <= bin_next | bin_valid | (|token[3:0]);
+      rotation_enable <= |token[6:3];
+      sums_valid <= token[8] & last[8];
     end
   end
 
   // squares
-  assign square_operand = token[0] ? bin_im : bin_re;
+  // The operand is registered, so that the select does not fan out into the
+  // multiplier's Booth rows. Every later step comes one cycle after the bin.
+  always_ff @(posedge clk) begin
+    square_operand <= bin_valid ? bin_re : bin_im;
+  end
 
   // Both multipliers run on gated clocks with their enables tied high, to keep
   // a registered enable from fanning out to every pipeline flop.
@@ -100,20 +105,21 @@ module ros_spectral_power (
     if (token[0]) begin
       square_index <= bin_index;
     end
-    if (token[1]) begin
+    if (token[2]) begin
+      square_index_late <= square_index;
       square_hold <= square_product[46:0];
     end
-    if (token[2]) begin
+    if (token[3]) begin
       power <= square_sum[47:14];
-      power_index <= square_index;
+      power_index <= square_index_late;
     end
   end
 
   // rotation by the bin angle
   always_ff @(posedge clk) begin
-    if (token[2]) begin
-      twiddle <= TWIDDLE_RE[square_index];
-    end else if (token[3]) begin
+    if (token[3]) begin
+      twiddle <= TWIDDLE_RE[square_index_late];
+    end else if (token[4]) begin
       twiddle <= TWIDDLE_IM[power_index];
     end
   end
@@ -139,7 +145,7 @@ module ros_spectral_power (
   // trip-1 sums
   ros_clock_gate u_r0_gate (
     .clk        (clk),
-    .enable     (token[3]),
+    .enable     (token[4]),
     .test_enable(scan_mode),
     .gated_clk  (r0_clk)
   );
@@ -150,14 +156,14 @@ module ros_spectral_power (
     .clk   (r0_clk),
     .rst_n (rst_n),
     .enable(1'b1),
-    .clear (first[3]),
+    .clear (first[4]),
     .addend({1'b0, power}),
     .sum   (r0_accumulated)
   );
 
   ros_clock_gate u_r1_re_gate (
     .clk        (clk),
-    .enable     (token[5]),
+    .enable     (token[6]),
     .test_enable(scan_mode),
     .gated_clk  (r1_re_clk)
   );
@@ -168,14 +174,14 @@ module ros_spectral_power (
     .clk   (r1_re_clk),
     .rst_n (rst_n),
     .enable(1'b1),
-    .clear (first[5]),
+    .clear (first[6]),
     .addend(rotation_product),
     .sum   (r1_re_accumulated)
   );
 
   ros_clock_gate u_r1_im_gate (
     .clk        (clk),
-    .enable     (token[6]),
+    .enable     (token[7]),
     .test_enable(scan_mode),
     .gated_clk  (r1_im_clk)
   );
@@ -186,7 +192,7 @@ module ros_spectral_power (
     .clk   (r1_im_clk),
     .rst_n (rst_n),
     .enable(1'b1),
-    .clear (first[6]),
+    .clear (first[7]),
     .addend(rotation_product),
     .sum   (r1_im_accumulated)
   );
@@ -194,7 +200,7 @@ module ros_spectral_power (
   // frame sums, each copied the cycle after its last addition
   ros_clock_gate u_r0_copy_gate (
     .clk        (clk),
-    .enable     (token[4] & last[4]),
+    .enable     (token[5] & last[5]),
     .test_enable(scan_mode),
     .gated_clk  (r0_copy_clk)
   );
@@ -205,7 +211,7 @@ module ros_spectral_power (
 
   ros_clock_gate u_r1_re_copy_gate (
     .clk        (clk),
-    .enable     (token[6] & last[6]),
+    .enable     (token[7] & last[7]),
     .test_enable(scan_mode),
     .gated_clk  (r1_re_copy_clk)
   );
@@ -216,7 +222,7 @@ module ros_spectral_power (
 
   ros_clock_gate u_r1_im_copy_gate (
     .clk        (clk),
-    .enable     (token[7] & last[7]),
+    .enable     (token[8] & last[8]),
     .test_enable(scan_mode),
     .gated_clk  (r1_im_copy_clk)
   );
