@@ -145,6 +145,19 @@ module ros_input_buffer #(
     end
   end
 
+  // Tag of the next dwell to read, ready a cycle ahead of the start
+  // A dwell that completes in this cycle is taken from the open tag, since its
+  // slot is written at the same edge.
+  logic [15:0] head_tag;
+
+  always_ff @(posedge clk) begin
+    if (dwell_complete && write_pointer[2:0] == start_pointer[2:0]) begin
+      head_tag <= open_tag;
+    end else begin
+      head_tag <= slot_tag[start_pointer[2:0]];
+    end
+  end
+
   // Ready for the next cycle
   // The sample accepted in this cycle is not known yet, so a ready cycle
   // counts as one more word. All 512 words can still be filled.
@@ -192,7 +205,7 @@ module ros_input_buffer #(
         read_slot <= start_pointer[2:0];
         read_first <= slot_first[start_pointer[2:0]];
         start_pointer <= start_pointer + 4'd1;
-        dwell_tag <= slot_tag[start_pointer[2:0]];
+        dwell_tag <= head_tag;
       end else if (attempt) begin
         read_index <= read_index + 6'd1;
         if (read_index == 6'd63) begin

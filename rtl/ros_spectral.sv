@@ -247,8 +247,11 @@ module ros_spectral #(
   );
 
   // velocity bin and notch decision
-  assign decision_read_re = bank_capture[decision_pointer][23:0];
-  assign decision_read_im = bank_capture[decision_pointer][47:24];
+  // The bank select is registered ahead of the decision unit's multipliers.
+  always_ff @(posedge unit_clk) begin
+    decision_read_re <= bank_capture[decision_pointer][23:0];
+    decision_read_im <= bank_capture[decision_pointer][47:24];
+  end
 
   ros_spectral_decision #(
     .SHARE(SHARE)

@@ -30,7 +30,7 @@ module ros_spectral_decision #(
 
   import ros_tables_pkg::*;
 
-  localparam int READ_DEPTH = 5;
+  localparam int READ_DEPTH = 6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -321,7 +321,7 @@ module ros_spectral_decision #(
   assign square_sum = 48'(unsigned'(first_product[46:0])) + 48'(unsigned'(second_product[46:0])) + 48'd8192;
 
   always_ff @(posedge clk) begin
-    if (read_token[3]) begin
+    if (read_token[4]) begin
       power <= square_sum[47:14];
     end
   end
@@ -330,9 +330,9 @@ module ros_spectral_decision #(
     if (state == SHIFT) begin
       half_power <= '0;
       quarter_power <= '0;
-    end else if (read_token[4]) begin
+    end else if (read_token[5]) begin
       half_power <= half_power + 39'(power);
-      if (read_inner[4]) begin
+      if (read_inner[5]) begin
         quarter_power <= quarter_power + 38'(power);
       end
     end
@@ -356,16 +356,16 @@ module ros_spectral_decision #(
   );
 
   assign first_a = ({25{select_search}} & vector_im)
-      | ({25{read_token[1]}} & 25'(read_re))
+      | ({25{read_token[2]}} & 25'(read_re))
       | ({25{select_decide}} & {1'b0, scaled_quarter});
   assign first_b = ({24{select_search}} & 24'(cosine_operand))
-      | ({24{read_token[1]}} & read_re)
+      | ({24{read_token[2]}} & read_re)
       | ({24{select_decide}} & {8'd0, censor_threshold});
   assign second_a = ({25{select_search}} & vector_re)
-      | ({25{read_token[1]}} & 25'(read_im))
+      | ({25{read_token[2]}} & 25'(read_im))
       | ({25{select_decide}} & {1'b0, scaled_half});
   assign second_b = ({24{select_search}} & 24'(sine_operand))
-      | ({24{read_token[1]}} & read_im)
+      | ({24{read_token[2]}} & read_im)
       | ({24{select_decide}} & {8'd0, half_threshold});
 
   ros_multiplier #(
