@@ -113,6 +113,11 @@ def sign_full_scale(samples):
     return [(32767 if i >= 0 else -32768, 32767 if q >= 0 else -32768) for i, q in samples]
 
 
+def full_scale_tone(velocity, phase, trip):
+    angles = [2 * math.pi * velocity * n / 64 + phase + math.pi / 8 * code_phase(n, trip) for n in range(64)]
+    return sign_full_scale([(math.cos(angle), math.sin(angle)) for angle in angles])
+
+
 def case_saturation():
     rng = random.Random(3303)
     dwells = [
@@ -125,6 +130,11 @@ def case_saturation():
         sign_full_scale(combine(echo(rng, 20000, 6.0, 1.0, 1), echo(rng, 20000, 40.0, 1.0, 2))),
         [((-32768, 32767)[n & 1], (32767, -32768)[n & 1]) for n in range(64)],
         [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(64)],
+        # trip-1 R(1) beyond full scale in each direction
+        full_scale_tone(62, 0.4, 1),
+        full_scale_tone(32, 0.0, 1),
+        full_scale_tone(16, 0.4, 1),
+        full_scale_tone(48, 0.0, 1),
     ]
     stream = []
     for index, samples in enumerate(dwells):
@@ -210,6 +220,10 @@ def check_case(name, results, alternate):
     if name == "saturation":
         assert any((1 << 17) - 1 in x or -(1 << 17) in x for x in results[0][1]["cohered"])
         assert not any(model.forward_wrapped(details["cohered"]) for _, details in results)
+        limits = [(1 << 31) - 1, -(1 << 31), (1 << 31) - 1, -(1 << 31)]
+        for (_, details), index, limit in zip(results[-4:], (1, 1, 2, 2), limits):
+            assert details["fields"][index] == (limit, True), details["tag"]
+            assert details["decision"] != model.CENSOR, details["tag"]
     if name == "weak":
         for _, details in results:
             if details["decision"] != model.CENSOR:

@@ -27,6 +27,9 @@ module fifer_ros_tb;
 
   // Timing rules
   localparam int LATENCY_LIMIT = 1024;
+  localparam int INTERVAL_LIMIT = 128;
+  localparam int SUMS_SWEEP_FIRST = 283;
+  localparam int SUMS_SWEEP_LAST = 295;
   localparam int RADAR_LATENCY_SPREAD = 8;
   localparam int MAIN_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
@@ -1322,12 +1325,17 @@ module fifer_ros_tb;
   // Figures
   function automatic void print_interval();
     longint span;
+    int     interval;
     if (fourth_beat_cycle.size() < 17) begin
       fail($sformatf("only %0d dwells to measure the interval", fourth_beat_cycle.size()));
       return;
     end
     span = fourth_beat_cycle[16] - fourth_beat_cycle[0];
-    $display("FIGURE dwell_interval %0d", (span + 15) / 16);
+    interval = int'((span + 15) / 16);
+    $display("FIGURE dwell_interval %0d", interval);
+    if (interval > INTERVAL_LIMIT) begin
+      fail($sformatf("dwells leave %0d cycles apart, more than %0d", interval, INTERVAL_LIMIT));
+    end
   endfunction
 
   // Runs
@@ -1850,6 +1858,27 @@ module fifer_ros_tb;
       drain(8000);
       check_counters("rst_n from a random state");
     end
+
+    // swept over the end of a lone dwell's forward frame, where its trip-1 sums close
+    // Each reset is followed by a dwell that runs to its result, because state
+    // left over from the reset would only show once the next dwell starts.
+    sink_mode = SINK_HIGH;
+    for (int step = 0; step <= 2 * (SUMS_SWEEP_LAST - SUMS_SWEEP_FIRST) + 1; step++) begin
+      continue_stream(CASE_SETTINGS, step % 24, 1);
+      hold_at = stream_length - 1;
+      start_source(SOURCE_EVERY);
+      wait_stream_to(stream_length - 1, 600);
+      wait_cycles(step % 2);
+      release_hold();
+      wait_stream(20);
+      wait_cycles(SUMS_SWEEP_FIRST + step / 2 - int'(cycle - last_complete_cycle));
+      main_reset_assert();
+      #(2.0 * clk_half_ns * MAIN_RESET_CYCLES);
+      main_reset_release();
+      continue_stream(CASE_SETTINGS, (step + 7) % 24, 1);
+      drain(2000);
+    end
+    check_counters("rst_n at the end of a forward frame");
   endtask
 
   task automatic run_reset_ring();
@@ -2009,7 +2038,7 @@ module fifer_ros_tb;
       "ring": cycle_budget = 40000;
       "tags": cycle_budget = 40000;
       "saturation": cycle_budget = 20000;
-      "reset_main": cycle_budget = 40000;
+      "reset_main": cycle_budget = 75000;
       "reset_ring": cycle_budget = 60000;
       "reset_both": cycle_budget = 40000;
       default: begin
