@@ -174,15 +174,27 @@ foreach inst $cells {
         incr scan_flops
     }
 }
+# Port and repair buffers are followed to the first flop.
 set chains 0
 foreach bterm [$block getBTerms] {
     if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            incr chains
-            break
+    set nets [list [$bterm getNet]]
+    set found 0
+    for {set depth 0} {$depth < 16 && !$found && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} {
+                    set found 1
+                } elseif {$pin eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm X] getNet]
+                }
+            }
         }
+        set nets $next
     }
+    incr chains $found
 }
 puts $report "flops $flops"
 puts $report "scan_flops $scan_flops"

@@ -57,17 +57,37 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
-# Timing-driven placement stays off, as the scan flow on this kit has only run that way.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement keeps each unit's registers together along the strip.
+# Without it the same RTL placed between -0.43 and -1.87 ns, with most misses on
+# short paths whose ends were placed far apart.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_connect.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/ring_zone.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+# Repair works on the worst 5% of the failing endpoints at each stage, which bounds its run time.
+export TNS_END_PERCENT = 5
 
 # Clock tree and repair
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree builder puts the root of its H-tree at the centre of the sinks, mid-strip, and feeds it from the west
+# pin over one buffered wire. An own trunk with the tree built from its end gave the same insertion and three times
+# the skew, because the gated branches are then not balanced. CTS_ARGS replaces the cluster and distance
+# settings, so they are repeated here. The fanout limit of 8 binds the leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -sink_clustering_size 8 -distance_between_buffers 400
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export FLOW_SDC = $(PROJECT_ROOT)/flow/fifer_ros.sdc
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
+# Timing is repaired after the tree and not again at global routing. There, repair moved cells by up to 480 um,
+# and the incremental route afterwards had not ended after 20 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_fill.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Each antenna round after detailed routing reruns the router's first passes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export OR_SEED = 7

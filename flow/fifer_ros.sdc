@@ -13,3 +13,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # The flow reads a copy of this file from its results folder, so the shared part is found from the project root.
 source $::env(PROJECT_ROOT)/constraints/interfaces.sdc
+
+# Test enables
+# scan_en and scan_mode are constant in functional mode and switch only at the 40 ns shift clock, so their paths
+# are bounded to 30 ns here. The bound names the ports, so it also overrides the 7.5 ns bound between the clocks.
+# Without it, repair buys thousands of buffers for the enable trees.
+set_max_delay 30.0 -from [get_ports {scan_en scan_mode}]

@@ -14,7 +14,17 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK)
 
-.PHONY: synth floorplan place check-place cts route final
+# ORFS follows only some of the hooks. A result older than one of its own hooks is removed, so that ORFS rebuilds
+# it and every later stage.
+define stale
+	@for hook in $(2); do \
+	    if [ -e $(FLOW_RESULTS)/$(1) ] && [ $$hook -nt $(FLOW_RESULTS)/$(1) ]; then \
+	        echo "$$hook changed, $(1) is stale"; rm -f $(FLOW_RESULTS)/$(1); \
+	    fi; \
+	done
+endef
+
+.PHONY: synth floorplan place check-place cts grt route final views
 
 synth:
 	$(ORFS) synth
@@ -27,9 +37,14 @@ floorplan: synth
 	    --output $(DIE_FILE).new | tee $(FLOW_REPORTS)/die.txt
 	cmp -s $(DIE_FILE).new $(DIE_FILE) || { mv $(DIE_FILE).new $(DIE_FILE); rm -f $(FLOW_RESULTS)/[2-6]_*; }
 	rm -f $(DIE_FILE).new
+	$(call stale,2_1_floorplan.odb,flow/scan_replace.tcl flow/tracks.tcl)
 	$(ORFS) floorplan
 
 place: floorplan
+	$(call stale,3_1_place_gp_skip_io.odb,flow/ring_zone.tcl)
+	$(call stale,3_2_place_iop.odb,flow/pins.tcl)
+	$(call stale,3_3_place_gp.odb,flow/scan_stitch.tcl)
+	$(call stale,3_5_place_dp.odb,flow/place_repair.tcl)
 	$(ORFS) place
 	$(MAKE) --no-print-directory -f flow/flow.mk check-place
 
@@ -43,17 +58,60 @@ check-place:
 	$(CHECK) RUN_LOG_NAME_STEM=3_check_flow CHECK_NAME=flow CHECK_SDC=$(CURDIR)/flow/fifer_ros.sdc
 	$(CHECK) RUN_LOG_NAME_STEM=3_check_func CHECK_NAME=func CHECK_SDC=$(CURDIR)/constraints/func.sdc
 	$(CHECK) RUN_LOG_NAME_STEM=3_check_shift CHECK_NAME=shift CHECK_SDC=$(CURDIR)/constraints/shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_scan.tcl RUN_LOG_NAME_STEM=3_check_scan
 	grep -qx PASS $(FLOW_REPORTS)/3_check.status
+	grep -qx PASS $(FLOW_REPORTS)/3_check_scan.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_flow.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_func.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_shift.status
 	$(PYTHON) scripts/check_floorplan.py --report $(FLOW_REPORTS)/3_floorplan.txt --config flow/config.mk
 
 cts: place
+	$(call stale,4_1_cts.odb,flow/cts_repair.tcl flow/stage_reports.tcl)
 	$(ORFS) cts
 
-route: cts
+# Global routing alone, to judge overflow and timing before the long detailed route
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(call stale,5_2_route.odb,flow/route_fill.tcl)
 	$(ORFS) route
 
 final: route
 	$(ORFS) finish
+
+# Hand-off views
+# Each corner is written in a session with only that corner loaded.
+VIEWS = build/views
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/fifer_ros.gds
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_layout VIEW=layout
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow VIEW=timing CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast VIEW=timing CORNERS=fast
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func VIEW=constraints VIEW_MODE=func CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift VIEW=constraints VIEW_MODE=shift CORNERS=slow
+	for view in fifer_ros.gds fifer_ros.lef fifer_ros.v fifer_ros_slow.lib fifer_ros_fast.lib \
+	    fifer_ros_slow.spef fifer_ros_fast.spef fifer_ros_func.sdc fifer_ros_shift.sdc; do \
+	    test -s $(VIEWS)/$$view || { echo "views: $$view is missing"; exit 1; }; \
+	done
+
+# Layout pictures, placed from a DEF and routed from the GDS
+PICTURES = $(FLOW_WORK)/pictures
+PICTURE = klayout -zz -r flow/picture.py -rd width=1600 \
+    -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(PICTURES)
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PICTURES)/3_place.def \
+	    $(OPENROAD) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+	$(PICTURE) -rd input=$(PICTURES)/3_place.def -rd lefs="$(PICTURE_LEFS)" -rd output=$(PICTURES)/3_place.png
+	rm -f $(PICTURES)/3_place.def
+	$(PICTURE) -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(PICTURES)/6_final.png
