@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/fifer_ros.toml
 
-.PHONY: all ci tables cases model-test signoff-quick signoff-early signoff clean
+.PHONY: all ci tables cases model-test signoff-quick signoff-early signoff picture clean
 
 all: place
 
@@ -38,6 +38,14 @@ signoff-early: place
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
+
+# Placed picture, registers coloured by unit
+PICTURE_ODB ?= $(PLACED_ODB)
+
+picture:
+	mkdir -p build/pictures runs/pictures
+	ODB_FILE=$(PICTURE_ODB) MAP_FILE=build/pictures/unit_map.txt openroad -exit -no_init flow/unit_map.tcl
+	klayout -zz -r flow/unit_picture.py -rd input=build/pictures/unit_map.txt -rd output=runs/pictures/fifer_ros.png -rd width=1200
 
 ci: model-test signoff-quick place signoff-early
 
