@@ -37,3 +37,66 @@ area).
      - not routed
      - not routed
      - 64.3%
+   * - `place-02 <place_02.rst>`_
+     - 9560107
+     - placement with ``repair_timing``
+     - -0.43
+     - -76.8
+     - -0.34 (ideal clock)
+     - not routed
+     - not routed
+     - 64%
+   * - `route-01 <route_01.rst>`_, placement
+     - 98f7752
+     - placement with ``repair_timing``
+     - -1.05
+     - -12.5
+     - -0.36 (ideal clock)
+     - not routed
+     - not routed
+     - 65.2% of 3,446 x 829 um
+   * - `route-01 <route_01.rst>`_, clock tree
+     - 98f7752
+     - clock tree, setup and hold repair
+     - -1.01
+     - -77.4
+     - +0.029
+     - not routed
+     - not routed
+     - 65.2%
+   * - `route-01 <route_01.rst>`_, routing
+     - 98f7752
+     - global route; detailed route not finished
+     - not read
+     - not read
+     - not read
+     - 0
+     - 87,852 after the first detailed pass
+     - 65.2%
+   * - `place-03 <place_02.rst>`_
+     - 5de6e55
+     - placement with ``repair_timing``
+     - -0.67
+     - -82.2
+     - -0.39 (ideal clock)
+     - not routed
+     - not routed
+     - 65.7%
+   * - `place-04 <place_02.rst>`_
+     - c1acd00
+     - placement with ``repair_timing``
+     - -1.87
+     - -383
+     - -0.45 (ideal clock)
+     - not routed
+     - not routed
+     - 65.7%
+   * - `place-05 <place_02.rst>`_
+     - c1acd00, timing-driven placement (73f579f)
+     - placement with ``repair_timing``
+     - +0.11
+     - 0
+     - -0.46 (ideal clock)
+     - not routed
+     - not routed
+     - 65.7% of 3,446 x 829 um
