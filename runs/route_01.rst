@@ -37,9 +37,17 @@ Global routing finished with no overflow. Metal2 was the fullest layer:
    [INFO ANT-0002] Found 10 net violations.
 
 Antenna repair took the violations from 154 to 10 nets in ten rounds. The
-first pass of detailed routing left 87,852 violations, and the run had not
-converged when the session's results were recorded, so no routed database,
-GDS, parasitics or full sign-off run came out of it.
+first pass of detailed routing left 87,852 violations and the first
+optimization iteration 37,857, about 25 minutes each on 6 threads. The run had
+not converged when its results were recorded, so no routed database, GDS,
+parasitics or full sign-off run came out of it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 87852.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 37857.
+   [INFO DRT-0195] Start 2nd optimization iteration.
 
 Next run
 --------

@@ -71,7 +71,7 @@ area).
      - not read
      - not read
      - 0
-     - 87,852 after the first detailed pass
+     - 37,857 after the first optimization iteration, not converged
      - 65.2%
    * - `place-03 <place_02.rst>`_
      - 5de6e55
