@@ -76,6 +76,13 @@ and floorplan gave place-05, with no setup miss at placement:
    worst hold slack -0.458 ns      (ideal clocks, repaired after the tree)
 
 The eight scan chains hold 1,620 or 1,621 flops each, and every placement
-check passed (225 items). Hold was not judged here, because the clocks were
+check passed (225 items). ``scripts/scan_shift.py`` on the netlist written
+from the placed database shifted a pattern through every chain:
+
+.. code-block:: text
+
+   scan flops   12961 in the netlist, 12961 on the chains, 0 flops without scan
+   balance      0.1 % largest departure from the mean of 1620.1 (limit 10 %)
+   PASS Hold was not judged here, because the clocks were
 still ideal. place-05 has not been taken through the clock tree and routing
 yet; route-01 ran on the RTL of 98f7752 with wirelength-driven placement.

@@ -28,7 +28,7 @@ the clock at placement; the open items are listed below and in
 | Cells | 32,000 planned, corrected to 75,000 | 77,649 at synthesis, 98,502 placed | `runs/cell_count.rst`, place-05 |
 | Outline | exactly 4:1 | 3,486.4 x 871.6 um | place-05 |
 | Starting utilization | 53% | 53% from synthesis; 65.7% placed with scan flops, ties and repair | place-05 |
-| Scan | 8 chains within 10% | 8 chains of 1,620 to 1,621 flops; shift not simulated on them yet | place-05 |
+| Scan | 8 chains within 10% | 8 chains of 1,620 to 1,621 flops (0.1%); a pattern shifts through each (`make scan-shift` on the placed netlist) | place-05 |
 | Clock insertion and skew at the slow corner | 2.5 ns, 200 ps | 4.40 ns, 752 ps (tool's own tree) | route-01 |
 | Clock-gate coverage | at least 90% of flops | 97.2% | `make clock-gates` on the synthesized netlist |
 | Idle power | at most 15% of full load | 9.3% (estimate) | `make power`, stock tree, placement parasitics |
