@@ -36,8 +36,12 @@ signoff-quick:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
+# The project checks run even when sign-off fails, and each failure shows in the exit code.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 # Placed picture, registers coloured by unit
 PICTURE_ODB ?= $(PLACED_ODB)

@@ -49,6 +49,16 @@ parasitics or full sign-off run came out of it:
    [INFO DRT-0199]   Number of violations = 37857.
    [INFO DRT-0195] Start 2nd optimization iteration.
 
+A second pass on the RTL of 21:43 with 8 threads, stopped by hand, showed the
+same picture: 88,826, 39,532 and 38,012 violations in its first three passes,
+about 33,000 of them Metal2 spacing in every pass. A count that stalls on one
+rule and one layer points at fixed shapes rather than congestion. The likely
+source is the grid's via stacks from Metal1 to TopMetal1, whose Metal2 pads
+lie off the 0.48 um routing grid. No violation report was written before the
+stop, so this is a diagnosis still to be confirmed. That pass also ended
+global routing at 70.1% utilization, over the project's 70% limit, after the
+tree, hold buffers and repair added 6 points to placement's 64.4%.
+
 Next run
 --------
 

@@ -77,3 +77,8 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-stage synchronizers on their own clocks"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_into_ring", "scan_lockup_from_ring"]
+reason = "lockup latches where scan chain 0 passes between the clk and ring_clk trees"
