@@ -64,6 +64,7 @@ Next run
 
 The next pass starts from place-05, whose placement meets the clock. It needs
 the mid-strip clock root and balanced tree of the plan (DR-10) in place of the
-tool's tree, and a lower Metal2 load before detailed routing: the closing
-notes for this kit suggest global-route adjustments of 0.65 on Metal2 and 0.5
-on Metal3, which also shorten the router's run.
+tool's tree. Reaching the targets needs the unit-level gates cloned to the
+tree's taps, because one gate now drives about 3,000 delay-line flops. It also
+needs grid vias whose Metal2 pads sit on the routing grid, or that the router
+repairs, and a lower Metal2 load before detailed routing.
