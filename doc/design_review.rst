@@ -164,3 +164,66 @@ Second review
      - A read request carries an empty data word, which the node replaces.
        The node never inserts a word.
      - ``ring`` (back-to-back transactions to this and other nodes)
+
+Clock spine review
+------------------
+
+The clock spine replaced the tool's tree in release 1.1, so it was reviewed
+in the same way, from the requirements, the specification's floorplan,
+clocking and clock structure sections, and the spine's scripts. The cases
+worked through were the port registers and SRAM clock pins against the mean
+arrival, the lockup latches between ``clk`` and ``ring_clk``, scan shift at
+25 MHz, the clock-gate enables at the taps, the balance buffers' power and a
+column with few sinks. These were found sound, each with a figure: the SRAM
+clock pins lie 262 to 329 um from their taps, the lockup latches keep at
+least 17 ns of margin at 25 MHz, a shift hop across the root keeps 0.036 ns
+of hold before repair at the fast corner, and the gating checks have about
+5.8 ns of setup budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - Route-07's 954 balance buffers take about 11.5 uW each, 11 mW in all.
+       Most of them sit ahead of the clock gates and keep running at idle,
+       against about 2.7 mW of idle headroom to the 15% limit.
+     - serious
+     - Clock gates hang on feeds of their own beside the taps, and a chain
+       is never placed ahead of a clock gate. Chains are built from the
+       kit's delay cells first, so a branch takes one to three cells.
+     - ``make power`` (idle and quarter load) and the balance count in the
+       release-1.1 record
+   * - CR-2
+     - The padding assumed 0.12 ns a buffer where a ``sg13g2_buf_8`` chain
+       gives about 0.10 ns, and the last round rounded down, so branches
+       were left up to 0.14 ns early.
+     - moderate
+     - Each cell's step is its slow-corner delay from Liberty, and each
+       round measures what the chains gave.
+     - ``make clock-report`` on the final database
+   * - CR-3
+     - Nothing keeps the spine nets on Metal4 and Metal5. One 457 um segment
+       on Metal3 would add 34 ps to eight taps.
+     - moderate
+     - PENDING
+     - PENDING
+   * - CR-4
+     - A chain for an early SRAM was placed at the macro's origin, up to
+       451 um from its clock pin.
+     - minor
+     - Chains for early sinks are placed at the centre of their pins.
+     - The clock tree step (``flow/clock_spine_balance.tcl``)
+   * - CR-5
+     - The sizing table counted the ribs in the taps' load and left out that
+       the root and level-1 repeaters drive two 457 um arms. A clock gate
+       carries only 27 fF within 120 ps.
+     - minor
+     - The table is corrected. Every gate drives a tree root buffer, never
+       registers directly.
+     - Sign-off ``clocks`` (clock-pin slew at typical)

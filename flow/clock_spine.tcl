@@ -12,13 +12,15 @@ set ::spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
 set ::spine_segment [ord::microns_to_dbu $::env(CLOCK_SPINE_SEGMENT)]
 set ::spine_nets {}
 
+# A net never takes its driver's name: the SPEF writes a net's nodes as NET:N, which the reader then takes for pins
+# of the instance of that name (STA-1652 in route-07's ECO), and the net loses its extracted wire.
 proc spine_buffer {name x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $::spine_master $name]
     $inst setLocation [expr {$x - [$::spine_master getWidth] / 2}] [expr {$y - [$::spine_master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     lappend ::spine_nets $net
@@ -80,26 +82,66 @@ for {set level 1} {$level <= $::env(CLOCK_SPINE_LEVELS)} {incr level} {
 # Ribs and taps
 set rib [expr {[$core dy] / 4}]
 set taps {}
-set column 0
+set columns {}
 foreach node [lsort -integer -index 0 $nodes] {
     lassign $node x net
+    set column [llength $columns]
     set south [spine_run clock_tap_${column}_south [list $x $root_y] [list $x [expr {$root_y - $rib}]] $net]
     set north [spine_run clock_tap_${column}_north [list $x $root_y] [list $x [expr {$root_y + $rib}]] $net]
     lappend taps [list $south $north]
-    incr column
+    lappend columns [list $x $net]
+}
+set ::columns $columns
+set ::root_y $root_y
+set ::rib $rib
+
+# Gate feeds
+# A clock gate hung on a tap's tree comes three tree levels below the tap, and its own tree adds as many again,
+# so that every free-running register had to be padded by about 1.1 ns. Gates get a feed of their own beside
+# each tap instead, which the tree builder leaves alone. A gate that drives other gates gets a second feed, since
+# its registers pass two gates.
+proc gate_feed {kind column half} {
+    set name clock_${kind}_feed_${column}_[lindex {south north} $half]
+    if {![info exists ::gate_feeds($name)]} {
+        lassign [lindex $::columns $column] x net
+        set y [expr {$::root_y + ($half ? 1 : -1) * $::rib}]
+        set ::gate_feeds($name) [spine_run $name [list $x $::root_y] [list $x $y] $net]
+    }
+    return $::gate_feeds($name)
 }
 
-# Sinks to the nearest tap
+proc drives_gate {gate} {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Sinks to the nearest tap or feed
 set column_width [expr {double([$core dx]) / [llength $taps]}]
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set column [expr {min([llength $taps] - 1, max(0, int(($x - [$core xMin]) / $column_width)))}]
-    set tap [lindex $taps $column [expr {$y >= $root_y}]]
+    set half [expr {$y >= $root_y}]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+        set driver [lindex $taps $column $half]
+    } elseif {[drives_gate $inst]} {
+        set driver [gate_feed nested $column $half]
+    } else {
+        set driver [gate_feed gate $column $half]
+    }
     $iterm disconnect
-    $iterm connect $tap
+    $iterm connect $driver
 }
-utl::info FLW 980 [format "Clock spine: %d drivers, %d taps, %d sinks moved off clk." \
-    [llength $::spine_nets] [expr {2 * [llength $taps]}] [llength $sinks]]
+utl::info FLW 980 [format "Clock spine: %d drivers, %d taps, %d gate feeds, %d sinks moved off clk." \
+    [llength $::spine_nets] [expr {2 * [llength $taps]}] [array size ::gate_feeds] [llength $sinks]]
 
 # Spine wires
 # Double width and spacing on the upper signal layers. Metal5 is free between the power straps along the strip.
@@ -120,7 +162,8 @@ detailed_placement
 
 # Tree below the taps and the gates
 # With -clk_nets the tree builder buffers only the nets listed, so every gated net is listed too, ring_clk's
-# included: a gated net left out gets no tree.
+# included: a gated net left out gets no tree. Its buffers are named, since left to itself it takes the cell with
+# the most drive for every level down to the leaves.
 set tree_nets [lmap net [concat {*}$taps] {$net getName}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
@@ -131,4 +174,6 @@ foreach inst [$block getInsts] {
     }
 }
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] \
+    -buf_list $::env(CLOCK_TREE_BUFFER) -root_buf $::env(CLOCK_TREE_BUFFER) \
+    -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER)]]

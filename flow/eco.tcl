@@ -21,14 +21,39 @@ proc eco_setting {name default} {
     return $default
 }
 
-# The routed wires are extracted with the kit's rules and read back into each corner, since extraction annotates
-# only a single timing corner.
+# Extraction as sign-off makes it
+# The routed wires are extracted with the kit's rules, with each cut at the resistance that the technology LEF
+# states (the platform's wire settings put vias at a tenth of it), and read into each corner with the capacitance
+# scaled as sign-off scales it: 1.12 at the slow corner and 0.88 at the fast one. With one nominal SPEF in every
+# corner, release 1.0's ECO read -0.006 ns of hold at the slow corner where sign-off read +0.010 ns.
 # Extraction writes every wire again in its own order, as long paths with turns, junctions and vias. The detailed
 # router reads only its own form, one segment to a path: it then joins a turn with the truncated end of a stub
 # into a slanted wire (DRT-1010) and misreads the rest into several hundred thousand shorts. Each net's wire is
 # kept as its global wire during extraction and put back after it.
+set cut_resistances [dict create]
+set layer ""
+foreach line [split [read [open $::env(TECH_LEF)]] "\n"] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE ([0-9.eE+-]+)} $line -> ohms]} {
+        dict set cut_resistances $layer $ohms
+    } elseif {[regexp "^END $layer\\s*$" $line]} {
+        set layer ""
+    }
+}
+if {[dict size $cut_resistances] == 0} {
+    utl::error FLW 979 "No cut resistances in $::env(TECH_LEF)."
+}
+set capacitance_scales {slow 1.12 fast 0.88 typ 1}
+
 define_process_corner -ext_model_index 0 X
 proc extracted_timing {stem} {
+    dict for {name ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
     foreach net [$::block getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -46,8 +71,13 @@ proc extracted_timing {stem} {
     }
     set spef $::env(RESULTS_DIR)/$stem.spef
     write_spef $spef
+    set text [read [open $spef]]
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+        set corner_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+        set channel [open $corner_spef w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_scales $corner] PF"]
+        close $channel
+        read_spef -corner $corner $corner_spef
         puts "$stem $corner: worst setup [format %.3f [sta::worst_slack -corner $corner -max]] ns,\
             hold [format %.3f [sta::worst_slack -corner $corner -min]] ns"
     }

@@ -36,13 +36,22 @@ CTS_INPUTS = $(FLOW_RESULTS)/place.stamp flow/config.mk:Clocks flow/clock_tree.t
 CTS_OUTPUTS = 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
 # Clocks
-# The default is the tool's tree from a mid-strip root. CLOCK_TREE=spine builds the trunk, spine and taps of
-# flow/clock_spine.tcl ahead of the tree and pads the early branches after it (route-07 record).
+# The default is the clock spine of flow/clock_spine.tcl: a trunk from the west pin to mid-strip, a spine
+# branching in halves to sixteen taps, the tool's tree below the taps with sized buffers, and padding of the early
+# branches after it. CLOCK_TREE=tool builds release 1.0's tree, the tool's own from a mid-strip root.
+# The cells and their loads (fF at 120 ps of slew at the typical corner) are derived in the specification, from
+# scripts/clock_buffers.py.
+CLOCK_TREE ?= spine
 ifeq ($(CLOCK_TREE),spine)
 CTS_INPUTS += flow/clock_spine.tcl flow/clock_spine_balance.tcl flow/flow.mk:Clocks
 ORFS += PRE_CTS_TCL=$(CURDIR)/flow/clock_spine.tcl POST_CTS_TCL=$(CURDIR)/flow/clock_spine_balance.tcl \
     CLOCK_SPINE_BUFFER=sg13g2_buf_16 CLOCK_SPINE_SEGMENT=700 CLOCK_SPINE_LEVELS=3 \
-    CLOCK_SPINE_PAD_CELL=sg13g2_buf_8 CLOCK_SPINE_PAD_DELAY=0.12
+    CLOCK_TREE_BUFFER=sg13g2_buf_8 CLOCK_LEAF_BUFFER=sg13g2_buf_2 \
+    CLOCK_BUFFER_LOADS="sg13g2_buf_2 54 sg13g2_buf_4 106 sg13g2_buf_8 216 sg13g2_buf_16 429" \
+    CLOCK_SPINE_PAD_CELL=sg13g2_buf_8 CLOCK_SPINE_PAD_DELAY=0.10 \
+    CLOCK_SPINE_PAD_CELLS="sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_8 0.10"
+else ifneq ($(CLOCK_TREE),tool)
+$(error CLOCK_TREE is spine or tool, not $(CLOCK_TREE))
 endif
 GRT_INPUTS = $(FLOW_RESULTS)/cts.stamp flow/config.mk:Routing flow/route_layers.tcl
 GRT_OUTPUTS = 5_1_grt.odb 5_1_grt.sdc

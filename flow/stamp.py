@@ -62,7 +62,13 @@ def main():
     current = digest(args.inputs)
     stage = os.path.basename(args.state)
 
+    # A stage records the inputs it started from, so that an edit made while it runs makes it stale.
+    pending = args.state + ".pending"
     if args.action == "record":
+        if os.path.isfile(pending):
+            with open(pending) as handle:
+                current = handle.read().strip()
+            os.remove(pending)
         with open(args.state, "w") as handle:
             handle.write(current + "\n")
         return 0
@@ -78,6 +84,8 @@ def main():
         for step, path in enumerate(args.outputs):
             stamp = now + step * 1_000_000
             os.utime(path, ns=(stamp, stamp))
+        if os.path.exists(pending):
+            os.remove(pending)
         print(f"{stage}: inputs unchanged, results kept")
         return 0
 
@@ -85,6 +93,8 @@ def main():
         os.remove(path)
     if os.path.exists(args.state):
         os.remove(args.state)
+    with open(pending, "w") as handle:
+        handle.write(current + "\n")
     print(f"{stage}: inputs changed or results incomplete, {len(present)} results removed")
     return 0
 

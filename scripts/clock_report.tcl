@@ -47,7 +47,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     if {![file exists $::env(SPEF)]} {
         fail "missing input $::env(SPEF)"
     }
+    # Sign-off writes a flat layout's names with '|' as the divider when a name holds a slash.
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
     read_spef $::env(SPEF)
+    sta::set_path_divider /
     set parasitics "extracted ($::env(SPEF))"
 } else {
     set wire_rc [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
@@ -140,6 +143,11 @@ puts [format "insertion    max %.3f ns, mean %.3f ns, min %.3f ns (limit %.2f ns
 puts [format "skew         %.3f ns (limit %.3f ns)" $skew $skew_limit]
 puts [format "latest       %.3f ns  %s" $maximum [lindex $latest 1]]
 puts [format "earliest     %.3f ns  %s" [lindex $earliest 0] [lindex $earliest 1]]
+
+if {[setting JUDGE 1] eq "0"} {
+    puts "not judged: estimate"
+    exit 0
+}
 
 set failed 0
 if {$maximum > $insertion_limit} {

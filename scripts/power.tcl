@@ -71,6 +71,53 @@ proc check_annotation {load} {
     return [list $annotated $missing]
 }
 
+# Clock network by level
+# Each buffer, inverter or gate whose output carries a clock is put in a level by its name: the spine's own cells
+# are named by flow/clock_spine.tcl and its padding by flow/clock_spine_balance.tcl, and everything else that the
+# tree builder, the splits and the ECO add counts as tree and leaves.
+proc clock_level {name master} {
+    if {$master eq "sg13g2_slgcp_1"} {
+        return gates
+    }
+    if {[regexp {^clock_(input_buffer|trunk_|spine_)} $name]} {
+        return "trunk and spine"
+    }
+    if {[regexp {^clock_tap_} $name]} {
+        return taps
+    }
+    if {[regexp {^clock_pad_|delay} $name]} {
+        return balance
+    }
+    return "tree and leaves"
+}
+set clock_levels {"trunk and spine" taps "tree and leaves" balance gates}
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|inv_|slgcp_|dlygate)} $master]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+    if {$pin eq "" || ![sta::is_clock $pin]} continue
+    lappend clock_cells [list [sta::find_instance [$inst getName]] [clock_level [$inst getName] $master]]
+}
+if {[llength $clock_cells] == 0} {
+    fail "no clock buffers or gates found"
+}
+
+proc clock_level_power {} {
+    set result [dict create]
+    foreach level $::clock_levels {
+        dict set result $level [list 0 0.0]
+    }
+    foreach entry $::clock_cells {
+        lassign $entry inst level
+        lassign [dict get $result $level] count total
+        dict set result $level [list [incr count] [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]]
+    }
+    return $result
+}
+
 proc milliwatts {value} {
     format %.3f [expr {1e3 * $value}]
 }
@@ -94,6 +141,7 @@ foreach load $loads {
             - [lindex [dict get $result pad] $index]}]
     }
     set power($load) [lindex $cells 3]
+    set levels($load) [clock_level_power]
     set clock [lindex [dict get $result clock] 3]
     set share [expr {$power($load) > 0 ? 100.0 * $clock / $power($load) : 0.0}]
     lappend table [list $load {*}[lmap value $cells {milliwatts $value}] [milliwatts $clock] [format %.1f $share] \
@@ -113,6 +161,18 @@ puts ""
 if {$power(full) <= 0} {
     fail "full-load power is zero"
 }
+
+puts "Clock network by level, mW (cells)"
+puts [format "%-10s %18s %18s %18s %18s %18s" load {*}$clock_levels]
+foreach load $loads {
+    set row [list $load]
+    foreach level $clock_levels {
+        lassign [dict get $levels($load) $level] count total
+        lappend row [format "%.3f (%d)" [expr {1e3 * $total}] $count]
+    }
+    puts [format "%-10s %18s %18s %18s %18s %18s" {*}$row]
+}
+puts ""
 
 set failed 0
 foreach load $loads {

@@ -13,6 +13,7 @@ ROUTED_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CTS_ODB ?= $(SCRIPTS_RESULTS)/4_cts.odb
 CTS_SDC ?= $(SCRIPTS_RESULTS)/4_cts.sdc
 SIGNOFF_TIMING ?= build/signoff/fifer_ros/timing
+CLOCK_SPEF ?= build/signoff/fifer_ros/parasitics/slow_1p08V_125C.spef
 SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 POWER_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 POWER_ODB ?= $(FINAL_RESULTS)/6_final.odb
@@ -50,8 +51,11 @@ utilization-routed:
 xcheck:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py
 
+# The target is judged on the final database with sign-off's slow-corner parasitics. The estimate from the clock tree
+# database is printed beside it and not judged.
 clock-report:
-	ODB=$(CTS_ODB) SDC=$(CTS_SDC) $(SCRIPTS_OPENROAD) scripts/clock_report.tcl
+	ODB=$(CTS_ODB) SDC=$(CTS_SDC) JUDGE=0 $(SCRIPTS_OPENROAD) scripts/clock_report.tcl
+	ODB=$(ROUTED_ODB) SDC=$(FINAL_RESULTS)/6_final.sdc SPEF=$(CLOCK_SPEF) $(SCRIPTS_OPENROAD) scripts/clock_report.tcl
 
 # Hold slack estimated after the tree against sign-off's, endpoint by endpoint, which sets the flow's hold margin
 hold-gap:
