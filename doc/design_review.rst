@@ -211,8 +211,12 @@ of hold before repair at the fast corner, and the gating checks have about
      - Nothing keeps the spine nets on Metal4 and Metal5. One 457 um segment
        on Metal3 would add 34 ps to eight taps.
      - moderate
-     - PENDING
-     - PENDING
+     - The trunk and spine nets take the double-width rule on every signal
+       layer, Metal2 to Metal5, so a segment on Metal3 is wide too. The
+       global router's clock layer range (``set_routing_layers -clock
+       Metal4-Metal5``) was tried and left the spine's global routes on
+       Metal3 as before.
+     - ``make clock-report`` on the extracted final database
    * - CR-4
      - A chain for an early SRAM was placed at the macro's origin, up to
        451 um from its clock pin.
@@ -224,6 +228,7 @@ of hold before repair at the fast corner, and the gating checks have about
        the root and level-1 repeaters drive two 457 um arms. A clock gate
        carries only 27 fF within 120 ps.
      - minor
-     - The table is corrected. Every gate drives a tree root buffer, never
-       registers directly.
+     - The table is corrected. Each of the 354 gates after cloning drives
+       exactly one load, its tree's root buffer or, for a gate that drives
+       gates, the inner gate.
      - Sign-off ``clocks`` (clock-pin slew at typical)

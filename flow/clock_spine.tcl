@@ -144,11 +144,12 @@ utl::info FLW 980 [format "Clock spine: %d drivers, %d taps, %d gate feeds, %d s
     [llength $::spine_nets] [expr {2 * [llength $taps]}] [array size ::gate_feeds] [llength $sinks]]
 
 # Spine wires
-# Double width and spacing on the upper signal layers. Metal5 is free between the power straps along the strip.
+# Double width and spacing on every signal layer. The router takes Metal3 for most of the spine, and the global
+# router's clock layer range (set_routing_layers -clock Metal4-Metal5) left these nets there too.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
-foreach name {Metal4 Metal5} {
+foreach name {Metal2 Metal3 Metal4 Metal5} {
     set layer [$tech findLayer $name]
     lappend widths $name [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
     lappend spacings $name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]

@@ -129,7 +129,12 @@ proc pad_branches {net padded} {
 # Latency padding
 # The first rounds pad by whole steps and keep one step in hand, because a chain's last buffer drives the branch
 # and is slower than the step. Each round sees the delays that the chains really gave, and the last one keeps
-# nothing in hand.
+# nothing in hand. Without a step in hand in front of tree buffers too, the target rose from 3.528 to 3.589 ns
+# over the rounds.
+# The padding reads the wires as the repair after it does, with the capacitance scaled as sign-off scales it.
+source $::env(PROJECT_ROOT)/flow/wire_rc.tcl
+scale_wire_capacitance slow 1.12
+scale_wire_capacitance fast 0.88
 set_propagated_clock [all_clocks]
 set ::clock_pads 0
 set clock_net [[$block findBTerm clk] getNet]
