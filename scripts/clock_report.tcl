@@ -23,7 +23,9 @@ set skew_limit [setting SKEW_LIMIT 0.2]
 set pdk [setting PDK_ROOT ""]
 
 # Slow-corner libraries
-set libraries [list $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+# The cells' Liberty is the flow platform's, as in the flow and in sign-off. The kit's own copy is a later
+# revision, whose pin capacitance ranges made one path of the decision unit 0.32 ns slower after the tree.
+set libraries [list [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     lappend libraries $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

@@ -15,7 +15,8 @@ set pdk $::env(PDK_ROOT)
 set corners {slow 1p08V_125C 1p08V_125C fast 1p32V_m40C 1p32V_m55C}
 define_corners slow fast
 foreach {corner cells macros} $corners {
-    set libraries [list $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_${cells}.lib]
+    # The cells' Liberty is the flow platform's, which the flow and sign-off read, not the kit's later revision.
+    set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}_${cells}.lib]
     foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
         lappend libraries $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_${corner}_${macros}.lib
     }
