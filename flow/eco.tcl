@@ -273,27 +273,33 @@ global_route -end_incremental
 # The router reads the clock nets' old wires back against their non-default spacing and marks about 1,800 spots
 # on Metal1 and Metal2 that its own route had left clean and that sign-off's DRC passes; from its fourth pass it
 # would reroute the clock trees around them. The rules are taken off for the route and put back after it.
-set clock_rules [dict create]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        dict set clock_rules $net $rule
-        $net setNonDefaultRule NULL
+# With nothing changed the route is skipped. On release 1.1's first run it still found 88 such spots on the
+# spine's wide wires, and its repair left the clk port net without a connection in the extracted SPEF (STA-1670).
+if {$touched > 0} {
+    set clock_rules [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set clock_rules $net $rule
+            $net setNonDefaultRule NULL
+        }
     }
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 2} {
-    repair_antennas
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+    if {[env_var_exists_and_non_empty OR_SEED]} {
+        lappend route_args -or_seed $::env(OR_SEED)
+    }
     detailed_route {*}$route_args
-    incr antenna_rounds
-}
-dict for {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < 2} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    dict for {net rule} $clock_rules {
+        $net setNonDefaultRule $rule
+    }
+} else {
+    utl::info FLW 984 "No net changed, so the routed wires are kept as they are."
 }
 
 filler_placement $::env(FILL_CELLS)
