@@ -82,15 +82,15 @@ proc clock_level {name master} {
     if {[regexp {^clock_(input_buffer|trunk_|spine_)} $name]} {
         return "trunk and spine"
     }
-    if {[regexp {^clock_tap_} $name]} {
-        return taps
+    if {[regexp {^clock_(tap|gate_feed|nested_feed)_} $name]} {
+        return "taps and feeds"
     }
     if {[regexp {^clock_pad_|delay} $name]} {
         return balance
     }
     return "tree and leaves"
 }
-set clock_levels {"trunk and spine" taps "tree and leaves" balance gates}
+set clock_levels {"trunk and spine" "taps and feeds" "tree and leaves" balance gates}
 set clock_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]

@@ -1,0 +1,196 @@
+route-08: clock spine sized, with gate feeds
+============================================
+
+route-08 is the development run of release 1.1's clock structure. Synthesis,
+floorplan and placement are release-1.0's (unchanged inputs, 8 threads). The
+clock tree step was run eight times on the same placement, each judged on
+the clock tree database before routing. Trial c was routed, extracted and
+taken through the ECO stage and sign-off's slack, clocks and electrical
+checks; trial g is the one released in release 1.1.
+
+Clock tree trials
+-----------------
+
+Route-07's spine had ``sg13g2_buf_16`` at every level down to the leaves,
+because the tree builder, left to itself, takes the cell with the most drive
+(its sink buffer is chosen at 1% of each cell's capacitance limit). Trial a
+named the cells: ``sg13g2_buf_8`` at the inner levels and ``sg13g2_buf_2``
+leaves, from the sizing table of the specification. That made the latest
+branch later, not earlier. The clock gates hung on the taps' trees at leaf
+depth, three levels below the tap, with their own trees of up to three levels
+below them, so every free-running register was padded by about 1.1 ns (10 to
+12 buffers each), and only 1 of 38 setup misses was repaired after the tree,
+since repair then worked on 5% of the failing endpoints.
+
+.. code-block:: text
+
+   trial a   [INFO FLW-0981] Clock balance round 3: target 3.747 ns, 226 delay buffers added.
+             [INFO RSZ-0099] Repairing 1 out of 38 (5.00%) violating endpoints...
+             [INFO RSZ-0032] Inserted 903 hold buffers.
+
+The fixes that followed, one trial each:
+
+- b: clock gates hang on gate feeds beside the taps (24 feeds, a second one
+  for gates that drive gates), and no delay is put ahead of a clock gate
+  (review row CR-1). The target fell by 0.39 ns, but padding each gate's
+  branch behind the gate took 1,742 ``sg13g2_buf_8``.
+- c: delays are built from the kit's delay cells first, and repair after the
+  tree works on every failing endpoint. 1,296 cells, setup met after the
+  tree.
+- e: the clock nets that drive no register priced at Metal4 and Metal5, with
+  the global router's clock layer range set to those layers. The guides kept
+  the spine on Metal3 (review row CR-3), so both were taken out again.
+- g: the double-width rule on every signal layer, and the padding reads the
+  wires scaled as the repair after it does.
+- h: no step in hand in front of tree buffers. The target rose over the
+  rounds (3.528, 3.533, 3.589 ns), so g's rule stayed.
+
+Trials d and f were stopped before their results, when the next change was
+already known.
+
+.. list-table:: Clock tree database, estimated wires, slow corner
+   :header-rows: 1
+
+   * - Trial
+     - Insertion, mean, skew (ns)
+     - Balance cells
+     - Hold buffers
+     - Setup after repair (ns)
+   * - route-07
+     - 3.334, not recorded, 0.180
+     - 954
+     - 647
+     - not recorded
+   * - a
+     - 3.550, 3.451, 0.168
+     - 1,314
+     - 913
+     - -0.092
+   * - b
+     - 3.201, 3.107, 0.155
+     - 1,742
+     - 685
+     - 0.00
+   * - c
+     - 3.227, 3.105, 0.199
+     - 1,296
+     - 665
+     - +0.03
+   * - e
+     - 2.755, 2.649, 0.184 (other wire pricing)
+     - 1,296 (padding still read the platform's wires)
+     - 587
+     - +0.02
+   * - g
+     - 3.237, 3.115, 0.190
+     - 1,395
+     - 697
+     - +0.03
+   * - h
+     - not recorded
+     - 1,338
+     - not recorded
+     - not recorded
+
+Trial g's balance cells are 1,395: 560 in the first round, 327 in the second
+and 508 in the third, against route-07's 954. Every one of them sits on a
+free-running branch below a tap, or behind a clock gate, so none runs ahead of
+a stopped unit. The count is higher than route-07's because a gate's branch
+is padded behind the gate, one chain for each of the 354 gates after cloning,
+where route-07 put one chain ahead of several gates.
+
+Trial e was meant to answer review row CR-3. The global router kept the
+spine's guides on Metal3 with ``set_routing_layers -clock Metal4-Metal5``:
+
+.. code-block:: text
+
+   clock_spine_1_0_1_net
+   936000 460800 1389600 468000 Metal3
+
+The spine nets now take the double-width rule on Metal2 and Metal3 too.
+
+The six setup misses
+--------------------
+
+Route-07's six misses ended in ``u_spectral.u_decision.u_second``, all from
+``u_spectral.decision_pointer[1]``. The same path on trial g's clock tree
+database, at the slow corner with the flow's wires:
+
+.. code-block:: text
+
+   launch  clock_gate_feed_3_north_1 -> split (sg13g2_buf_4) -> u_unit_gate clone 2
+           -> pad sg13g2_buf_8 0.126 -> pad sg13g2_dlygate4sd2_1 0.318 -> two tree levels   3.232 ns
+   capture clock_nested_feed_3_north_1 -> u_unit_gate clone 23 -> u_multiply_gate clone 4
+           -> pads 0.120 + 0.091 -> three tree levels                                          2.937 ns
+   data    decision_pointer[1]/Q 0.447, place29006 (sg13g2_buf_2, 6 loads) 0.430,
+           place29001 (sg13g2_buf_1, 8 loads, 0.316 ns slew) 0.540, ...
+           place25435 and place25434 (sg13g2_buf_1, 7 loads each) 0.451 and 0.369       6.760 ns
+   slack   +0.059 ns
+
+The launch register sits one gate deep and the capture register two deep, in
+another clone of the same unit gate. Both branches meet at ``clock_spine_3_3_1``
+(1.92 ns), and the 5% derate on the 1.3 ns of clock below that point costs
+about 0.13 ns. The data path is 6.76 ns of weak buffers that timing-driven
+placement left on the pointer's fanout (``sg13g2_buf_1`` driving seven and
+eight loads). In route-07 and in trial a, repair after the tree worked on 5%
+of the failing endpoints, one of 38 in trial a, and left these paths as they
+were. From trial c on it works on every failing endpoint, and the paths are
+met after the tree (+0.059 ns here) and after routing (ECO session, release
+run).
+
+A second cause of confusion was our own reading. A new session with the kit's
+Liberty (``libs.ref``, revision 0.1.4) read this path at -0.263 ns, where the
+flow and sign-off, which read the flow platform's copy (revision 0.1.3), read
++0.059 ns. The later revision gives many input pins a capacitance range in
+place of a single value. Which of its differences makes the path slower was
+not looked into. ``scripts/clock_report.tcl`` and
+``scripts/hold_gap.tcl`` read the kit's copy until 9c4801e and now read the
+platform's, like the flow and sign-off. This may also be the cause of the
+in-session hold difference of the clock tree step noted in the route-06
+record, which was not checked again.
+
+Routed: the first release-1.1 run
+---------------------------------
+
+Trial g was routed in the first release-1.1 run (a7808d9, new clone, empty
+``build/``, 8 threads). Global routing had no overflow, and detailed routing
+ended with no violation. The ECO session, now extracting as sign-off does
+(cut resistance from the LEF, capacitance scaled per corner) and with the spine
+nets named apart from their buffers (no STA-1652), read what sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO session
+     - Sign-off
+   * - Setup, slow
+     - +0.175 ns
+     - +0.1748 ns
+   * - Hold, fast
+     - +0.077 ns
+     - +0.0722 ns
+   * - Hold, slow
+     - +0.281 ns
+     - +0.2808 ns
+
+It found nothing to mend, but its detailed route still ran, found 88
+spacing faults on the spine's wide wires with their rule taken off, and
+rerouted them. The extraction after it then wrote the ``clk`` port net with
+an empty connection section, and the session stopped:
+
+.. code-block:: text
+
+   [ERROR STA-1670] .../eco/6_eco_after_slow.spef line 3359586, syntax error
+
+   *D_NET *158136 0.00227831      (*158136 is clk)
+   *CONN
+   *CAP
+
+The ECO now keeps the routed wires when no net changed (0b23193), and the
+second release run was started from that commit. The same ECO on the first
+run's database then ran through (``FLW-0984``, no net changed), and sign-off's
+slack, clocks and electrical checks passed on it. Which part of the reroute
+disconnected ``clk`` was not found, so an ECO that does change nets can still
+meet it. Rebuilding release 1.0's tree (``CLOCK_TREE=tool``, 6 threads), the
+ECO changed 9 nets and routed them.
