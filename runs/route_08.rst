@@ -192,5 +192,64 @@ second release run was started from that commit. The same ECO on the first
 run's database then ran through (``FLW-0984``, no net changed), and sign-off's
 slack, clocks and electrical checks passed on it. Which part of the reroute
 disconnected ``clk`` was not found, so an ECO that does change nets can still
-meet it. Rebuilding release 1.0's tree (``CLOCK_TREE=tool``, 6 threads), the
-ECO changed 9 nets and routed them.
+meet it.
+
+Release 1.0's tree rebuilt (tool-11)
+------------------------------------
+
+To show that release 1.0 still builds from this checkout, and to measure its
+clock network by level, ``make eco CLOCK_TREE=tool NUM_CORES=6`` and ``make
+power CLOCK_TREE=tool`` were run at daf99ed on the same placement. The ECO
+read hold at -0.010 ns at the fast corner before its repair, where release
+1.0's route-06 had -0.005 ns at sign-off, so its reading now has the sign of
+sign-off's. It changed 9 nets, routed them clean (3 violations, then 0), and
+ended at +0.103 ns of setup and +0.031 ns of hold. Its full-load power is
+136.75 mW at the typical corner, against release 1.0's 136.74 mW.
+
+Clock network power by level, full load, from ``make power`` (mW, cells in
+parentheses). The spine's figures are those of the first release-1.1 run's
+database after its ECO, which the second run rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tool's tree, typical
+     - Spine, typical
+     - Tool's tree, slow
+     - Spine, slow
+   * - Trunk and spine
+     - 0.04 (1, the pin buffer)
+     - 0.84 (20)
+     - 0.04 (1)
+     - 0.66 (20)
+   * - Taps, feeds, tree and leaves
+     - 47.22 (4,457)
+     - 28.99 (4,412)
+     - 36.78 (4,457)
+     - 22.68 (4,412)
+   * - Balance
+     - 6.68 (257)
+     - 7.59 (1,398)
+     - 5.25 (257)
+     - 5.93 (1,398)
+   * - Gates
+     - 2.30 (354)
+     - 2.05 (354)
+     - 1.76 (354)
+     - 1.57 (354)
+   * - Clock network
+     - 56.24
+     - 39.47
+     - 43.82
+     - 30.84
+   * - Same, idle
+     - 15.32
+     - 7.38
+     - 12.02
+     - 5.78
+
+The tool's 257 delay buffers sit at the root of the register branch and run
+at every load (6.68 mW at idle as at full load). The spine's 1,398 balance
+cells run only while their unit's gate is open, except those below the taps
+(1.17 mW at idle).

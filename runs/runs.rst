@@ -179,3 +179,21 @@ Runs
      - 0
      - 0 (router, flow and ECO); DRC and LVS pass; SIGNOFF PASS
      - 53.5% at the placement input, 62.1% routed
+   * - `route-08 <route_08.rst>`_
+     - a7808d9 (first release-1.1 run), clock trials at daf99ed and later
+     - clock tree trials a to h; trial g routed, ECO stopped (STA-1670); sign-off of slack, clocks and electrical after the ECO fix
+     - +0.175 (sign-off)
+     - 0 (sign-off)
+     - +0.072 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+   * - `route-08 <route_08.rst>`_, tool-11
+     - daf99ed with ``CLOCK_TREE=tool``, 6 threads
+     - release 1.0's tree rebuilt through the ECO and ``make power``
+     - +0.103 (ECO session)
+     - 0 (ECO session)
+     - +0.031 (ECO session)
+     - 0
+     - 0 (router, flow and ECO)
+     - not measured
