@@ -197,8 +197,8 @@ of hold before repair at the fast corner, and the gating checks have about
      - Clock gates hang on feeds of their own beside the taps, and a chain
        is never placed ahead of a clock gate. Chains are built from the
        kit's delay cells first, so a branch takes one to three cells.
-     - ``make power`` (idle and quarter load) and the balance count in the
-       release-1.1 record
+     - ``make power`` (idle and quarter load, clock network by level) and
+       the balance count, route-08 record
    * - CR-2
      - The padding assumed 0.12 ns a buffer where a ``sg13g2_buf_8`` chain
        gives about 0.10 ns, and the last round rounded down, so branches

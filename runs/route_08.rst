@@ -253,3 +253,63 @@ The tool's 257 delay buffers sit at the root of the register branch and run
 at every load (6.68 mW at idle as at full load). The spine's 1,398 balance
 cells run only while their unit's gate is open, except those below the taps
 (1.17 mW at idle).
+
+Clock targets, routed
+---------------------
+
+``make clock-report`` on release-1.1's final database, with sign-off's slow
+parasitics (the same figures on the first run's database):
+
+.. code-block:: text
+
+   parasitics   extracted (.../build/signoff/fifer_ros/parasitics/slow_1p08V_125C.spef)
+   insertion    max 2.798 ns, mean 2.657 ns, min 2.568 ns (limit 2.50 ns)
+   skew         0.230 ns (limit 0.200 ns)
+   latest       2.798 ns  u_transform.u_stage2.u_inverse_line.line[152]$_DFF_P_/CLK
+   earliest     2.568 ns  u_transform.u_stage1.u_forward_line.line[508]$_DFF_P_/CLK
+
+Both targets are missed, where route-07's spine met them. The
+latest register's branch, without derate, reaches the column at 1.30 ns, its
+gate at 1.80 ns, and then passes three balance cells (0.126, 0.303 and
+0.152 ns) and two tree buffers:
+
+.. code-block:: text
+
+   clock_spine_3_1_1/X (sg13g2_buf_16)                    1.297
+   clock_gate_feed_1_south_1/X (sg13g2_buf_16)            1.449
+   clock_split_25_1432655/X (sg13g2_buf_8)                1.604
+   u_transform.u_stage2.u_inverse_gate.u_cell_clone_4/GCLK 1.799
+   clock_pad_130234124/X (sg13g2_buf_8)                   1.925
+   clock_pad_46333285/X (sg13g2_dlygate4sd2_1)            2.228
+   clkbuf_0_u_transform.u_stage2.inverse_clock_clone_4/X  2.405
+   clock_pad_84433666/X (sg13g2_buf_8)                    2.557
+   clkbuf_3_7__f_u_transform.u_stage2.inverse_clock_clone_4/X 2.664
+
+The padding was set on the placement estimate, where other branches, whose
+delay lies more in wire than in cells, came out later than they do routed.
+Routed, the padded branches are the latest. A balance that is checked
+against extracted wires (an ECO on the routed block that trims balance cells
+on the latest branches) is the next step. It was not tried in this release.
+
+Hold margin
+-----------
+
+``make hold-gap`` on release-1.1, reading the platform's Liberty as sign-off
+does:
+
+.. code-block:: text
+
+   register endpoints under 0.2 ns of hold at sign-off: 16074
+     gap at  99.0%: 0.023 ns
+     gap at  99.9%: 0.041 ns
+     0.193   0.322 ->  0.129  u_spectral.u_decision.cosine_operand[11]$_SDFFE_PP0P_/SCD
+   SRAM endpoints under 0.2 ns of hold at sign-off: 23
+     gap at  99.9%: 0.185 ns
+
+The flow's hold margin stays at 0.1 ns. Between the estimate after the tree and
+sign-off, 99.9% of the register endpoints lose at most 0.041 ns and the
+largest loss (0.193 ns) falls on an endpoint that still holds by 0.129 ns, so
+0.1 ns leaves sign-off's worst hold at +0.072 ns with 697 hold buffers. The
+SRAM inputs lose up to 0.185 ns and keep their own 0.15 ns on top
+(``SRAM_HOLD_MARGIN``). A margin of 0.05 ns would still cover the 99.9% figure
+and need fewer buffers; it was not run.
