@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |run| replace:: release-1.0
+.. |run| replace:: release-1.1
 
 Fifer-ROS is delivered as one hard block, ``fifer_ros``, for the slot between
 the corner-turn front end (north) and the moment estimator (south) of the
@@ -130,7 +130,7 @@ both nets.
 
 The block's share of the chip's static IR-drop budget is 3% of the supply per
 rail (36 mV at 1.2 V). Sign-off of |run| measured a worst static drop of
-0.11% on VDD (1.28 mV) and 0.11% on VSS (1.31 mV) at 134.6 mW, with every
+0.090% on VDD (1.07 mV) and 0.087% on VSS (1.04 mV) at 118.1 mW, with every
 TopMetal1 strap held at the ideal supply. The chip grid must therefore
 deliver the supply to the straps within its own share of the budget, and the
 block leaves it almost all of the 3%.
@@ -141,9 +141,10 @@ Clocks
 ``clk`` (133 MHz) and ``ring_clk`` (25 MHz) enter on the west edge, 1.7 um
 apart. The two clocks are asynchronous, and every path between them inside
 the block is a synchronized crossing, so the chip needs no relation between
-them. Inside the block ``clk`` runs unbranched to a root at mid-strip and
-spreads from there. The timing views give the insertion delay from the pin to
-the registers as their clock tree path:
+them. Inside the block ``clk`` runs on a trunk to a root at mid-strip and
+spreads from there on a spine to sixteen taps and gate feeds (Fifer-ROS
+specification, Clock structure). The timing views give the insertion delay
+from the pin to the registers as their clock tree path:
 
 .. list-table:: Insertion delay at the pins (ns)
    :header-rows: 1
@@ -153,17 +154,20 @@ the registers as their clock tree path:
      - Fast, min to max
      - Sign-off mean arrival, slow and fast
    * - ``clk``
-     - 2.14 to 2.75
-     - 0.96 to 1.23
-     - 2.45, 1.10
+     - 2.40 to 2.69
+     - 1.04 to 1.18
+     - 2.53, 1.08
    * - ``ring_clk``
-     - 0.88 to 1.04
-     - 0.37 to 0.44
-     - 0.97, 0.41
+     - 0.82 to 0.96
+     - 0.34 to 0.39
+     - 0.90, 0.37
 
 The plan's targets of 2.5 ns of insertion and 200 ps of skew at the slow
-corner are not met. The clock report of the database after the tree gives
-3.43 ns and 0.79 ns for |run|.
+corner are not met. ``make clock-report`` on the final database with
+sign-off's slow parasitics gives 2.80 ns and 0.230 ns (the estimate after the
+tree gives 3.29 ns and 0.203 ns), against 2.93 ns and 0.63 ns for release
+1.0's tree. The early and late registers differ by the balance cells, whose
+amounts were set on the placement estimate (route-08 record).
 
 Time the block with propagated clocks. The output arcs of the views include
 the insertion delay. With ideal clocks OpenSTA takes the clock tree path off
@@ -200,7 +204,9 @@ of the insertion table):
      - asynchronous
      - 7.5 ns to the synchronizer, no hold check
 
-The read-back gives the timing that the chip sees at the pins. The setup and
+The two port tables below are release-1.0's read-back and were not renewed
+from release-1.1's, which passed its read-back. The read-back gives the
+timing that the chip sees at the pins. The setup and
 hold are the check arcs of each input against the clock at the block's clock
 pin, and the clock-to-output is taken at a load of 10 fF. Each cell holds the
 worst port of the interface:
@@ -374,98 +380,42 @@ flow's extraction and the slow corner (1.08 V, 125 C) the slow view's
 parasitics. The specification limits idle power to 15% and quarter-load
 power to 40% of full load. All figures are in mW.
 
-.. list-table:: Standard-cell power, typical corner
+.. list-table:: Standard-cell power, full load, both corners
    :header-rows: 1
 
    * - Load
-     - Dwell every
-     - Internal
-     - Switching
-     - Leakage
-     - Total
-     - Of full load
-     - Clock tree
-   * - Sustained
-     - 128 cycles
-     - 108.99
-     - 44.47
-     - 0.02
-     - 153.48
-     - 112.2%
-     - 60.57 (39.5%)
-   * - Full
-     - 162 cycles
-     - 97.92
-     - 38.80
-     - 0.02
-     - 136.74
-     - 100%
-     - 56.23 (41.1%)
-   * - Quarter
-     - 648 cycles
-     - 38.77
-     - 14.25
-     - 0.02
-     - 53.04
-     - 38.8%
-     - 28.11 (53.0%)
-   * - Idle
-     - none
-     - 13.37
-     - 4.91
-     - 0.02
-     - 18.31
-     - 13.4%
-     - 15.32 (83.7%)
-
-.. list-table:: Standard-cell power, slow corner
-   :header-rows: 1
-
-   * - Load
-     - Dwell every
-     - Internal
-     - Switching
-     - Leakage
-     - Total
-     - Of full load
-     - Clock tree
-   * - Sustained
-     - 128 cycles
-     - 89.41
-     - 36.52
-     - 0.11
-     - 126.04
-     - 112.4%
-     - 47.87 (38.0%)
-   * - Full
-     - 162 cycles
-     - 80.20
-     - 31.88
-     - 0.11
-     - 112.18
-     - 100%
-     - 44.46 (39.6%)
-   * - Quarter
-     - 648 cycles
+     - Total, typical
+     - Clock network, typical
+     - Total, slow
+     - Clock network, slow
+   * - Sustained (128 cycles)
+     - 134.87 (113.1%)
+     - 42.81
+     - 111.51 (113.2%)
+     - 34.05
+   * - Full (162 cycles)
+     - 119.24 (100%)
+     - 39.47
+     - 98.50 (100%)
      - 31.39
-     - 11.75
-     - 0.11
-     - 43.25
-     - 38.6%
-     - 22.33 (51.6%)
+   * - Quarter (648 cycles)
+     - 42.28 (35.5%)
+     - 17.55
+     - 34.74 (35.3%)
+     - 14.00
    * - Idle
-     - none
-     - 10.53
-     - 4.10
-     - 0.11
-     - 14.73
-     - 13.1%
-     - 12.27 (83.3%)
+     - 10.36 (8.7%)
+     - 7.38
+     - 8.37 (8.5%)
+     - 5.93
+
+Release 1.0's tree drew 136.74 mW at full load at the typical corner, 56.23 mW
+of it in the clock tree. The route-08 record splits both clock networks by
+level (trunk and spine, taps and feeds, tree and leaves, balance, gates).
 
 The clock tree is the buffers, inverters and clock gates of both trees with
 their nets. The flops' own clock pins count with the flops. The quarter load
-is within 1.4 points of its limit at both corners, so a later run should be
-watched there.
+is 4.5 points under its limit at both corners.
 
 .. list-table:: SRAM power, estimates
    :header-rows: 1
@@ -492,7 +442,7 @@ SRAMs' read-data nets carry no switching power in either table, because
 OpenSTA takes no activity for a macro's output pins. SRAM leakage is below
 4 uW at both corners.
 
-Sign-off computes its own power figure from the bench's workload run, 134.6
+Sign-off computes its own power figure from the bench's workload run, 118.1
 mW for the standard cells and SRAMs together at the typical corner, and that
 figure feeds its IR-drop analysis.
 

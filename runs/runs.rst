@@ -197,3 +197,12 @@ Runs
      - 0
      - 0 (router, flow and ECO)
      - not measured
+   * - `release-1.1 <release_1_1.rst>`_
+     - 0b23193; ``--release`` again at 41500d7
+     - new clone, ECO, views, full sign-off, ``--release``
+     - +0.175 (sign-off)
+     - 0 (sign-off)
+     - +0.072 (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass; SIGNOFF PASS
+     - 53.5% at the placement input, 60.0% routed
