@@ -16,3 +16,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+source [file join [file dirname [info script]] crossings.sdc]

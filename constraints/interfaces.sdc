@@ -1,4 +1,4 @@
-# Port interfaces and crossings, shared by every mode
+# Port interfaces, shared by every mode
 # Clocks and case analysis come first, from the mode's own file.
 
 set main_period [get_property [get_clocks clk] period]
@@ -40,7 +40,7 @@ set_output_delay {*}$ring_outside -max 18.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Scan ports
-# Scan ports get 40% of the main-clock period, which is 16 ns in shift mode.
+# Scan ports get 40% of the main-clock period, which is 16 ns in the shift and capture modes.
 set scan_budget [expr {0.4 * $main_period}]
 set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$main_outside -max $scan_budget $scan_inputs
@@ -56,11 +56,3 @@ set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous to ring_clk and only reaches its synchronizer, so it gets the same bound and no hold check.
 set_max_delay 7.5 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
-
-# Crossings between clk and ring_clk
-# The clocks are asynchronous. Settings and status cross through toggle handshakes, so each direction is bounded to one
-# main-clock period to keep the held word settled before the synchronized toggle, and hold between the clocks is not checked.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

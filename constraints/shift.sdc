@@ -20,3 +20,10 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# Crossings
+# The tester raises both clocks on one edge, so they are timed as one synchronous pair and the lockup latches'
+# hold is checked. Every flop takes its scan input while scan_en is high, so a functional input behind a crossing
+# is never captured in this mode, and its hold against the other clock is not checked.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins -filter "lib_pin_name == D" [all_registers -clock clk -data_pins]]
+set_false_path -hold -from [get_clocks clk] -to [get_pins -filter "lib_pin_name == D" [all_registers -clock ring_clk -data_pins]]

@@ -13,6 +13,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # The flow reads a copy of this file from its results folder, so the shared part is found from the project root.
 source $::env(PROJECT_ROOT)/constraints/interfaces.sdc
+source $::env(PROJECT_ROOT)/constraints/crossings.sdc
 
 # Test enables
 # scan_en and scan_mode are constant in functional mode and switch only at the 40 ns shift clock, so their paths

@@ -104,12 +104,14 @@ check-place:
 	$(CHECK) RUN_LOG_NAME_STEM=3_check_flow CHECK_NAME=flow CHECK_SDC=$(CURDIR)/flow/fifer_ros.sdc
 	$(CHECK) RUN_LOG_NAME_STEM=3_check_func CHECK_NAME=func CHECK_SDC=$(CURDIR)/constraints/func.sdc
 	$(CHECK) RUN_LOG_NAME_STEM=3_check_shift CHECK_NAME=shift CHECK_SDC=$(CURDIR)/constraints/shift.sdc
+	$(CHECK) RUN_LOG_NAME_STEM=3_check_capture CHECK_NAME=capture CHECK_SDC=$(CURDIR)/constraints/capture.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_scan.tcl RUN_LOG_NAME_STEM=3_check_scan
 	grep -qx PASS $(FLOW_REPORTS)/3_check.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_scan.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_flow.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_func.status
 	grep -qx PASS $(FLOW_REPORTS)/3_check_shift.status
+	grep -qx PASS $(FLOW_REPORTS)/3_check_capture.status
 	$(PYTHON) scripts/check_floorplan.py --report $(FLOW_REPORTS)/3_floorplan.txt --config flow/config.mk --die $(DIE_FILE)
 
 cts: place

@@ -1,5 +1,5 @@
 # Fifer-ROS separator: limits of the specification.
-# One flat level; modes func and shift; clocks clk and ring_clk.
+# One flat level; modes func, shift and capture; clocks clk and ring_clk.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -29,16 +29,16 @@ modes = ["func"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# scan shift at 25 MHz on both clock inputs
+# scan shift, and the stuck-at capture cycle between shifts, at 25 MHz on both clock inputs
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
 name = "ring_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

@@ -16,6 +16,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Both neighbours abut, so every input is driven by a small buffer and every output sees 10 fF
 [[timing.port]]
 name = "*"
@@ -37,32 +41,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# Shift mode keeps the functional port budgets; scan ports get 40% of the shift period
+# Both test modes keep the functional port budgets; scan ports get 40% of the test period
 [[timing.port]]
 name = "smp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.6]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "res_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.6]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "ring_in_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 18.0]
 
 [[timing.port]]
 name = "ring_out_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 18.0]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 

@@ -1,0 +1,25 @@
+# Fifer-ROS scan capture mode
+
+# Clocks
+# In the capture cycle the tester pulses clk at 0 ns and ring_clk at 30 ns, so ring_clk registers capture after
+# scan_en has settled and after the clk registers' new values. The two clocks are timed together with that offset.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 -waveform {30.0 35.0} [get_ports ring_clk]
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# scan_mode stays high from the first shift to the last, which opens every clock gate and bypasses the reset
+# synchronizers. scan_en is timed as a scan input, so its fall before the capture edge and its rise after it are
+# both checked at every scan flop.
+set_case_analysis 1 [get_ports scan_mode]
+
+# The tester holds both resets inactive through the capture, as in the shift.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
+source [file join [file dirname [info script]] interfaces.sdc]
