@@ -8,6 +8,13 @@ create_clock -name ring_clk -period 40.0 -waveform {30.0 35.0} [get_ports ring_c
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
+
+# Tester skew
+# Each capture edge may lie up to 5 ns from its place in the cycle at the block's pins, timed as uncertainty between
+# the clocks.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk] 5.0
+set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] 5.0
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

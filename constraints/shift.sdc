@@ -10,6 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Tester skew
+# The tester may place the two clocks' edges up to 5 ns apart at the block's pins, which covers the lockup latches
+# with a wide margin. It is timed as uncertainty between the clocks, for setup and hold.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk] 5.0
+set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] 5.0
+
 # Test controls
 # The tester holds scan_en and scan_mode high through the shift, which opens every clock gate and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_en]
