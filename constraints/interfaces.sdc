@@ -17,14 +17,6 @@ source /opt/signoff/sdc.tcl
 set main_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# The flow reads the test modes beside its own constraints in one session (flow/modes.tcl). The ports then take
-# each mode's delays with -add_delay, because the sign-off helper above counts a port's referenced input delays
-# across all modes of the session and would refuse the second mode's as a replacement.
-if {[info exists ::port_delays_beside] && $::port_delays_beside} {
-    lappend main_outside -add_delay
-    lappend ring_outside -add_delay
-}
-
 # Sample port
 set sample_inputs [get_ports {smp_valid smp_i[*] smp_q[*] smp_tag[*]}]
 set_input_delay {*}$main_outside -max 2.6 $sample_inputs
@@ -55,13 +47,3 @@ set_input_delay {*}$main_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$main_outside -min 0.0 $scan_inputs
 set_output_delay {*}$main_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$main_outside -min 0.0 [get_ports {scan_out[*]}]
-
-# Resets
-# rst_n is asynchronous to clk and in the functional mode only reaches its synchronizer, so it is bounded to one
-# main-clock period and has no hold check. The test modes hold both resets high, so these bounds time nothing there.
-set_max_delay 7.5 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# ring_rst_n is asynchronous to ring_clk and only reaches its synchronizer, so it gets the same bound and no hold check.
-set_max_delay 7.5 -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]

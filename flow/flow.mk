@@ -69,6 +69,27 @@ define stage_record
 	@$(STAMP) record --state $(FLOW_RESULTS)/$(1).stamp --inputs $(2)
 endef
 
+# Timing of the three sign-off modes, each in a session of its own, side by side
+# $(1) stage, $(2) database, $(3) estimate or the slow and fast SPEF, $(4) 1 to fail on a negative slack,
+# $(5) flow variant. Each mode leaves STAGE_timing_MODE.txt and .status in the variant's reports.
+MODES = func shift capture
+
+define mode_timing
+	status=0; \
+	for mode in $(MODES); do \
+	    $(ORFS) run FLOW_VARIANT=$(5) RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$mode \
+	        MODE=$$mode MODE_STAGE=$(1) MODE_ODB=$(CURDIR)/$(2) MODE_PARASITICS="$(3)" MODE_JUDGE=$(4) \
+	        >/dev/null & \
+	done; \
+	wait; \
+	for mode in $(MODES); do \
+	    report=$(FLOW_WORK)/reports/ihp-sg13g2/fifer_ros/$(5)/$(1)_timing_$$mode; \
+	    cat $$report.txt || status=1; \
+	    grep -qx PASS $$report.status || { echo "$(1): $$mode timing failed"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
 .PHONY: synth floorplan place check-place cts grt route final eco views
 
 synth:
@@ -117,6 +138,7 @@ check-place:
 cts: place
 	$(call stage_check,cts,$(CTS_INPUTS),$(CTS_OUTPUTS))
 	$(ORFS) cts
+	$(call mode_timing,4_cts,$(FLOW_RESULTS)/4_cts.odb,estimate,0,base)
 	$(call stage_record,cts,$(CTS_INPUTS))
 
 # Global routing alone, to judge overflow and timing before the long detailed route
@@ -135,6 +157,7 @@ final: route
 	    --outputs $(addprefix $(FLOW_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) $(FLOW_LOGS)/6_report.log \
 	    $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds)
 	$(ORFS) finish
+	$(call mode_timing,6_final,$(FLOW_RESULTS)/6_final.odb,$(CURDIR)/$(FLOW_RESULTS)/6_final.spef $(CURDIR)/$(FLOW_RESULTS)/6_final.spef,0,base)
 	$(call stage_record,final,$(FINAL_INPUTS))
 
 # Electrical and timing ECO on the routed block, as flow variant eco
@@ -155,26 +178,34 @@ eco: final
 	    test -s $(ECO_RESULTS)/6_1_fill.odb && \
 	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; }
+	$(call mode_timing,6_eco,$(ECO_RESULTS)/6_final.odb,$(CURDIR)/$(ECO_RESULTS)/6_eco_after_slow.spef $(CURDIR)/$(ECO_RESULTS)/6_eco_after_fast.spef,1,eco)
 	@for result in $(ECO_OUTPUTS); do \
 	    test -s $(ECO_RESULTS)/$$result || { echo "eco: $$result is missing"; exit 1; }; \
 	done
 	@$(STAMP) record --state $(ECO_RESULTS)/eco.stamp --inputs $(ECO_INPUTS)
 
 # Hand-off views of the ECO's result
-# Each corner is written in a session with only that corner loaded.
+# Each timing view is written in a session with only its own corner loaded. The functional session of each corner
+# extracts the parasitics, and the test modes' sessions of that corner read them back.
 VIEWS = build/views
 VIEW_RUN = $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
+VIEW_FILES = fifer_ros.gds fifer_ros.lef fifer_ros.v fifer_ros_slow.spef fifer_ros_fast.spef \
+    fifer_ros_slow.lib fifer_ros_fast.lib fifer_ros_shift_slow.lib fifer_ros_shift_fast.lib \
+    fifer_ros_capture_slow.lib fifer_ros_capture_fast.lib fifer_ros_func.sdc fifer_ros_shift.sdc fifer_ros_capture.sdc
 
+# The views of an earlier run are removed first, so that a session that wrote nothing cannot pass on a stale file.
 views: eco
 	mkdir -p $(VIEWS)
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/fifer_ros.gds
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_layout VIEW=layout
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow VIEW=timing CORNERS=slow
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast VIEW=timing CORNERS=fast
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func VIEW=constraints VIEW_MODE=func CORNERS=slow
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift VIEW=constraints VIEW_MODE=shift CORNERS=slow
-	for view in fifer_ros.gds fifer_ros.lef fifer_ros.v fifer_ros_slow.lib fifer_ros_fast.lib \
-	    fifer_ros_slow.spef fifer_ros_fast.spef fifer_ros_func.sdc fifer_ros_shift.sdc; do \
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func_slow VIEW=timing VIEW_MODE=func CORNERS=slow VIEW_EXTRACT=1
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_func_fast VIEW=timing VIEW_MODE=func CORNERS=fast VIEW_EXTRACT=1
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift_slow VIEW=timing VIEW_MODE=shift CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift_fast VIEW=timing VIEW_MODE=shift CORNERS=fast
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_capture_slow VIEW=timing VIEW_MODE=capture CORNERS=slow
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_capture_fast VIEW=timing VIEW_MODE=capture CORNERS=fast
+	for view in $(VIEW_FILES); do \
 	    test -s $(VIEWS)/$$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 

@@ -1,4 +1,4 @@
-# Read-back of the abstract and one corner's timing view, with the block placed in a small test top
+# Read-back of the abstract and one mode's timing view at one corner, with the block placed in a small test top
 
 set script_name readback
 source [file join [file dirname [info script]] inputs.tcl]
@@ -7,6 +7,8 @@ set name [setting DESIGN_NAME]
 set lef [require [setting LEF]]
 set liberty [require [setting LIBERTY]]
 set corner [setting CORNER]
+set mode [setting MODE]
+set clocks [setting CLOCKS]
 set figures [setting FIGURES]
 set work [file dirname $figures]
 set platform [setting FLOW_HOME]/platforms/ihp-sg13g2
@@ -47,7 +49,7 @@ foreach mterm [$master getMTerms] {
 
 # Test top
 set top readback_top
-set verilog $work/${top}_$corner.v
+set verilog $work/${top}_${mode}_$corner.v
 set stream [open $verilog w]
 puts $stream "module $top ([join [dict keys $buses] {, }]);"
 set connections {}
@@ -125,19 +127,20 @@ foreach iterm [$instance getITerms] {
 }
 
 # Port timing
-# The clocks reach the block's pins at zero, with no uncertainty, and every other port is constrained at zero, so
-# each figure is the view's own value at the block's pin: setup and hold from the check arcs, clock-to-output
-# from the output arcs at the load that the block's constraints assume. The clocks are propagated, as at the
-# chip's sign-off. With ideal clocks OpenSTA takes the view's clock tree path off the output arcs, which is
-# measured at the end.
-create_clock -name clk -period 7.5 [get_ports clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+# The clocks have the mode's periods and edges and reach the block's pins with no latency or uncertainty. Every
+# other port is constrained at zero, so each figure is the view's own value at the block's pin: setup and hold from
+# the check arcs, clock-to-output from the output arcs at the load that the block's constraints assume. The clocks
+# are propagated, as at the chip's sign-off. With ideal clocks OpenSTA takes the view's clock tree path off the
+# output arcs, which is measured at the end.
+dict for {clock shape} $clocks {
+    lassign $shape period rise fall
+    create_clock -name $clock -period $period -waveform [list $rise $fall] [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
-set clocks {clk ring_clk}
 set load 0.010
 foreach port [get_ports *] {
     set port_name [get_full_name $port]
-    if {$port_name in $clocks} {
+    if {[dict exists $clocks $port_name]} {
         continue
     }
     set clock [expr {[string match ring_in_* $port_name] || [string match ring_out_* $port_name] \
@@ -150,12 +153,9 @@ foreach port [get_ports *] {
     }
 }
 
-proc worst_end {side args} {
-    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
-    if {![llength $ends]} {
-        return {}
-    }
-    return [lindex $ends 0]
+# Path groups are by capture clock, so each clock that checks the port gives its own worst end.
+proc worst_ends {side args} {
+    return [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
 }
 
 proc name_of_clock {end} {
@@ -170,29 +170,45 @@ proc ns {seconds} {
     format %.4f [expr {$seconds * 1e9}]
 }
 
+# The launch edge is the clock's first rise, which is taken off each output's arrival.
+proc rise_of {clock} {
+    global clocks
+    return [expr {[lindex [dict get $clocks $clock] 1] * 1e-9}]
+}
+
 foreach port [get_ports *] {
     set port_name [get_full_name $port]
-    if {$port_name in $clocks} {
+    if {[dict exists $clocks $port_name]} {
         continue
     }
     if {[get_property $port direction] eq "input"} {
         set pin [get_pins block/$port_name]
         foreach side {max min} figure {setup hold} {
-            set end [worst_end $side -from $port -to $pin]
-            if {$end eq "" || ![$end is_check]} {
-                puts $output [join [list none $port_name $figure] \t]
-                continue
+            set found 0
+            foreach end [worst_ends $side -from $port -to $pin] {
+                if {![$end is_check]} {
+                    continue
+                }
+                puts $output [join [list timing $port_name [name_of_clock $end] $figure [ns [$end margin]]] \t]
+                set found 1
             }
-            puts $output [join [list timing $port_name [name_of_clock $end] $figure [ns [$end margin]]] \t]
+            if {!$found} {
+                puts $output [join [list none $port_name $figure] \t]
+            }
         }
     } else {
         foreach side {max min} figure {clock_to_output_max clock_to_output_min} {
-            set end [worst_end $side -to $port]
-            if {$end eq ""} {
-                puts $output [join [list none $port_name $figure] \t]
-                continue
+            set found 0
+            foreach clock [dict keys $clocks] {
+                foreach end [worst_ends $side -from [get_clocks $clock] -to $port] {
+                    set arrival [expr {[$end data_arrival_time] - [rise_of $clock]}]
+                    puts $output [join [list timing $port_name $clock $figure [ns $arrival]] \t]
+                    set found 1
+                }
             }
-            puts $output [join [list timing $port_name [name_of_clock $end] $figure [ns [$end data_arrival_time]]] \t]
+            if {!$found} {
+                puts $output [join [list none $port_name $figure] \t]
+            }
         }
     }
 }
@@ -203,13 +219,14 @@ foreach port [get_ports *] {
     if {[get_property $port direction] ne "output"} {
         continue
     }
-    set end [worst_end max -to $port]
-    if {$end ne ""} {
-        puts $output [join [list timing [get_full_name $port] [name_of_clock $end] clock_to_output_ideal \
-            [ns [$end data_arrival_time]]] \t]
+    foreach clock [dict keys $clocks] {
+        foreach end [worst_ends max -from [get_clocks $clock] -to $port] {
+            set arrival [expr {[$end data_arrival_time] - [rise_of $clock]}]
+            puts $output [join [list timing [get_full_name $port] $clock clock_to_output_ideal [ns $arrival]] \t]
+        }
     }
 }
 
 close $output
-puts "readback: $corner figures in $figures"
+puts "readback: $mode $corner figures in $figures"
 exit 0
