@@ -232,3 +232,133 @@ of hold before repair at the fast corner, and the gating checks have about
        exactly one load, its tree's root buffer or, for a gate that drives
        gates, the inner gate.
      - Sign-off ``clocks`` (clock-pin slew at typical)
+
+Test mode review
+----------------
+
+Release 1.2 adds the capture mode and times ``scan_en``, so the draft capture
+constraints and protocol were reviewed before the flow read them, from the
+requirements, the specification's clocking and reset sections, the test
+protocol of the integration notes and the timing of the drafts on release
+1.1's layout (capture-01 record, runs t1 and t2). The cases worked through
+were ``scan_en`` falling before the capture edge and rising after it at the
+far east flops, the lockup latches in shift and capture, the clock gates'
+test enable, the bypassed reset synchronizers, paths between ``clk`` and
+``ring_clk`` during a capture, and the SRAMs during a capture. The crossings
+during a capture were found sound: with ``ring_clk`` 30 ns after ``clk``,
+every path from ``clk`` to ``ring_clk`` is captured 30 ns after its launch,
+and every path back was launched a whole cycle before its capture edge (25.5
+ns of setup and 28.8 ns of hold at the slow corner in t2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - With both clocks on one edge in shift and no crossing exceptions, hold
+       misses at 38 endpoints at every corner (-1.253 ns slow, t2), from
+       ``u_settings_sync.status_acknowledge`` to the D pin of its
+       synchronizer's first stage and from ``snapshot`` to ``staging``. The
+       D hold arc of ``sg13g2_sdfrbpq_1`` has no condition on SCE, so the
+       case value of ``scan_en`` leaves it in place, although no flop takes D
+       while ``scan_en`` is high.
+     - serious
+     - In shift, hold between the clocks is not checked at the registers' D
+       pins, with that reason written beside it. The scan inputs and both
+       lockup latches stay timed.
+     - Sign-off timing in shift at every corner, capture-01 record (t3, t4)
+   * - TR-2
+     - The lockup latches work only when both clocks give the same number of
+       pulses with their edges close together, and nothing stated or checked
+       that relation. Release 1.1's shift constraints gave the two hops a
+       7.5 ns bound and no hold check, and the integration notes said that
+       the chip needs no relation between the clocks. A ``ring_clk`` from a
+       source of its own drifts over 1,622 shift cycles, and chain 0 drops
+       or repeats a bit. The 30 ns capture edge had no tolerance either.
+     - serious
+     - The test protocol states one tester source with equal pulse counts
+       and a tolerance of 5 ns on every edge at the pins. Shift and capture
+       time it as uncertainty between the clocks, for setup and hold.
+     - Sign-off timing in shift and capture (t4: shift setup 12.2 ns, capture
+       setup 0.72 ns slow and 0.34 ns fast, both at the lockup hops). A
+       shift simulation with the clocks offset was not run.
+   * - TR-3
+     - The draft had ``scan_en`` fall within 16 ns of the last shift edge,
+       which allows a change right at the pin's edge. The constraints count
+       from the mean clock arrival (2.53 ns slow, 1.08 ns fast), and counted
+       from the pin the hold at the SCE pins would be about -0.82 ns slow and
+       -0.57 ns fast, which corrupts the load. The views had no arc for
+       ``scan_en``.
+     - serious
+     - The protocol gives the window from the mean clock arrival, as for
+       every port, with its value at the pin at both corners, and the
+       capture views carry ``scan_en``'s setup and hold arcs.
+     - Sign-off timing in capture (hold at every SCE pin), ``make
+       readback`` (capture views' ``scan_en`` figures)
+   * - TR-4
+     - The fall of ``scan_en`` after the last shift edge is checked against
+       ``ring_clk`` in no mode: capture puts ``ring_clk``'s edge at 30 ns and
+       shift holds ``scan_en`` high. Only t1, with one edge, timed it (3.79
+       ns slow, 1.40 ns fast at ``u_ring_reset.first_stage``).
+     - minor
+     - Open. Timing ``scan_en`` in shift would give the shift views arcs
+       that the protocol does not use. The case and its figures are listed
+       in the integration notes.
+     - Run t1 only
+   * - TR-5
+     - The test enable of all 354 clock gates is ``scan_mode``, and
+       ``scan_en`` reaches none, so every gate is open through the capture
+       and no pattern observes an enable or its latch (a stuck-at 0 on the
+       gate of ``u_inbuf.u_capture_gate0`` passes every pattern).
+     - moderate
+     - The RTL is frozen. The integration notes state that the gates'
+       enables are not reached by scan, and no coverage is claimed.
+     - The functional testbench runs
+   * - TR-6
+     - The SRAMs read and write on every shift and capture edge as the
+       shifted state selects, so the read-data flops capture values that a
+       pattern generator cannot know, and no flop observes the logic that
+       drives the macro inputs.
+     - moderate
+     - The integration notes state that scan reaches neither. ``make
+       scan-capture`` sets the SRAM state alike in both simulations and
+       lists the read-data flops that it cannot compare.
+     - ``make scan-capture``
+   * - TR-7
+     - Leaving test mode was not specified. With both resets high, the
+       synchronizers' second stages keep the last bits shifted into them,
+       and a domain can run from scan state, with ``smp_ready`` rising on
+       settings that were never written.
+     - moderate
+     - The protocol ends with both resets asserted before ``scan_en`` and
+       ``scan_mode`` fall, held for their minimum lengths.
+     - Not simulated; no bench test of the exit was written
+   * - TR-8
+     - Both resets are held high in shift and capture, so no pattern
+       observes a reset pin or the bypass of the reset synchronizers.
+     - minor
+     - The integration notes state that reset faults rest on the bench's
+       reset tests.
+     - The bench's reset runs
+   * - TR-9
+     - The draft capture constraints gave their case values labels rather
+       than reasons and copied the port budgets instead of sourcing the
+       shared file, so a budget change would miss the capture mode.
+     - minor
+     - Each case value has its reason, and the capture mode sources the
+       shared port constraints after its clocks and case values.
+     - Sign-off ``exceptions`` and ``sdc`` in every mode (t4)
+   * - TR-10
+     - The test modes sourced the resets' bounds although they hold both
+       resets high, so the bounds timed nothing there, and their comment
+       said that ``rst_n`` reaches only its synchronizer, which is wrong
+       while ``scan_mode`` is high.
+     - minor
+     - The reset bounds moved to the functional mode's file with the
+       crossings.
+     - Sign-off ``exceptions`` and ``constrained`` in every mode

@@ -29,26 +29,34 @@ Views
      - ``fifer_ros.gds``
    * - Abstract
      - ``fifer_ros.lef``
-   * - Timing, slow and fast corner
+   * - Timing, functional mode, slow and fast corner
      - ``fifer_ros_slow.lib``, ``fifer_ros_fast.lib``
+   * - Timing, scan shift
+     - ``fifer_ros_shift_slow.lib``, ``fifer_ros_shift_fast.lib``
+   * - Timing, scan capture
+     - ``fifer_ros_capture_slow.lib``, ``fifer_ros_capture_fast.lib``
    * - Netlist
      - ``fifer_ros.v``
    * - Parasitics, slow and fast corner
      - ``fifer_ros_slow.spef``, ``fifer_ros_fast.spef``
-   * - Constraints, functional and scan shift
-     - ``fifer_ros_func.sdc``, ``fifer_ros_shift.sdc``
+   * - Constraints, one for each mode
+     - ``fifer_ros_func.sdc``, ``fifer_ros_shift.sdc``, ``fifer_ros_capture.sdc``
 
-Each timing view is written in an OpenROAD session with only its own corner
-loaded, because with several corners loaded the fast view takes the slow
-delays and hides hold misses at the chip level. There is no typical-corner
-timing view.
+Each timing view is written in an OpenROAD session with only its own mode and
+corner loaded, because with several corners loaded the fast view takes the
+slow delays and hides hold misses at the chip level. The functional library
+is named ``fifer_ros`` and the test modes' libraries ``fifer_ros_shift`` and
+``fifer_ros_capture``, each with one cell ``fifer_ros``, so a chip can load
+all three side by side. In the shift view both test controls are constant and
+have no arcs. The capture view gives ``scan_en`` its setup and hold arcs
+against both clocks. There is no typical-corner timing view.
 
 ``make readback`` reads the views back as the chip would. It places the
 abstract in a small test top, reads each timing view into OpenSTA in a
 session of its own, and checks the pins against the plan, the supply pins,
-the netlist's ports, the clocks of both constraint views and the GDS top
-cell. It then reports the port timing at the pins and sets it beside the
-block's own sign-off. It fails when a view is missing, a figure cannot be
+the netlist's ports, the clocks and held ports of the three constraint views
+and the GDS top cell. It then reports the port timing at the pins in every
+mode and sets it beside the block's own sign-off of that mode. It fails when a view is missing, a figure cannot be
 read, or a pin is off its planned edge. The figures in the sections below
 come from it.
 
@@ -140,8 +148,8 @@ Clocks
 
 ``clk`` (133 MHz) and ``ring_clk`` (25 MHz) enter on the west edge, 1.7 um
 apart. The two clocks are asynchronous, and every path between them inside
-the block is a synchronized crossing, so the chip needs no relation between
-them. Inside the block ``clk`` runs on a trunk to a root at mid-strip and
+the block is a synchronized crossing, so in functional use the chip needs no
+relation between them. In test both come from the tester (Test). Inside the block ``clk`` runs on a trunk to a root at mid-strip and
 spreads from there on a spine to sixteen taps and gate feeds (Fifer-ROS
 specification, Clock structure). The timing views give the insertion delay
 from the pin to the registers as their clock tree path:
@@ -199,7 +207,10 @@ of the insertion table):
      - 18 ns
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 40% of the period, 3.0 ns in ``func`` and 16 ns in ``shift``
+     - 40% of the period, 3.0 ns in ``func`` and 16 ns in ``shift`` and ``capture``
+   * - ``scan_en``
+     - ``clk``
+     - 16 ns in ``capture``, held in the other modes
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
      - 7.5 ns to the synchronizer, no hold check
@@ -354,21 +365,84 @@ Test
 
 The block holds eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, of
 1,621 or 1,622 flops each (``make scan-shift``, |run|). All 18 scan pins are
-on the west edge. The shift protocol is as follows:
+on the west edge. Chain 0 passes through the ``ring_clk`` registers, with a
+lockup latch where it enters them and another where it leaves. A stuck-at
+pattern is loaded by shift, captured in one cycle and unloaded by the next
+shift, which loads the next pattern. Both clocks come from the tester in test,
+from one source with the same number of pulses, and each edge may lie up to
+5 ns from its place below at the block's pins.
 
-1. Hold ``rst_n`` and ``ring_rst_n`` high and set ``scan_mode`` and
-   ``scan_en`` high before the first shift edge. ``scan_mode`` opens every
-   clock gate and bypasses both reset synchronizers, and ``scan_en`` selects
-   the scan input of every flop.
-2. Run ``clk`` and ``ring_clk`` at 25 MHz (40 ns) and shift 1,622 cycles to
-   load or unload every chain. A chain that crosses from one clock to the
-   other passes through a lockup latch.
-3. Drive ``scan_in`` and sample ``scan_out`` within the shift mode's
-   budgets of 16 ns outside the block on each side.
+``scan_en`` is timed like the other scan inputs, 0 to 16 ns after the mean
+clock arrival at the registers (2.53 ns after the ``clk`` edge at the pin at
+the slow corner and 1.08 ns at the fast one). ``scan_mode`` and both resets
+are static from the first shift to the last unload.
 
-``scan_en`` and ``scan_mode`` are static during the shift and carry no timing
-arcs in the views, so the chip must settle them before the first edge. In
-functional use both are held low.
+.. list-table:: Test cycles, 40 ns each
+   :header-rows: 1
+
+   * - Cycle
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - Shift
+     - rises at 0 ns, falls at 20 ns
+     - rises at 0 ns, falls at 20 ns
+     - high
+   * - Last shift
+     - rises at 0 ns
+     - rises at 0 ns
+     - falls after the edge, within its budget
+   * - Capture
+     - rises at 0 ns, falls at 20 ns
+     - rises at 30 ns, falls at 35 ns
+     - low
+   * - Settle
+     - no pulse
+     - no pulse
+     - rises within its budget
+   * - Unload
+     - as in shift
+     - as in shift
+     - high
+
+The capture cycle pulses ``clk`` first and ``ring_clk`` 30 ns later, so the
+``ring_clk`` registers capture after ``scan_en`` has settled at them and after
+the ``clk`` registers' new values have crossed, and no crossing needs a hold
+check against a shared edge. To enter test, hold ``rst_n`` and ``ring_rst_n``
+high and set ``scan_mode`` high before the first shift edge. ``scan_mode``
+opens every clock gate and bypasses both reset synchronizers. To leave it,
+assert both resets with both clocks running, lower ``scan_en`` and
+``scan_mode`` while they are low, and hold them for their minimum lengths
+(Fifer-ROS interface, Resets). Otherwise the synchronizers' second stages keep
+the last bits shifted into them, and a domain can start from scan state.
+
+The three modes of the views and of sign-off are ``func`` (both test
+controls low), ``shift`` (both high) and ``capture`` (``scan_mode`` high,
+``scan_en`` timed). In ``shift`` the two clocks are timed as one synchronous
+pair, which checks the lockup latches, and the hold of a functional input
+between the clocks is not checked because no flop takes it while ``scan_en``
+is high. In ``capture`` the two clocks are timed with the 30 ns offset above.
+Both test modes carry the 5 ns tester skew as uncertainty between the clocks.
+Every register-to-register path, the SRAM pins and the clock gates' enables
+are timed in all three modes.
+
+``make scan-capture`` loads several states into the chains of the final
+netlist, applies one capture cycle and compares every flop that it unloads
+with the state that the RTL computes from the loaded state.
+
+Scan does not reach everything, and no stuck-at fault coverage is claimed,
+since no tool on this machine measured it. These parts are not observed by
+capture patterns:
+
+* The clock gates' enables and latches. Their test enable is ``scan_mode``,
+  not ``scan_en``, so every gate is open through the capture.
+* The SRAMs and the logic that drives their inputs. The macros read and write
+  on every shift and capture edge, as the shifted state selects, so the
+  read-data flops capture values that a pattern generator cannot know.
+* The reset paths. Both resets are held high in test, so no pattern observes
+  a reset pin or the synchronizers' bypass.
+
+These rest on the functional testbench runs.
 
 Power
 -----
@@ -452,9 +526,14 @@ What was not checked
 * No chip-level timing. The read-back times the views at the block's pins
   with the clocks arriving at zero, without the chip's wires, drivers or
   derate.
-* The scan shift and any scan capture have no timing view. The views are
-  written in the functional mode, and no mode constrains a capture cycle with
-  ``scan_en`` low and ``scan_mode`` high.
+* Scan reaches neither the clock gates' enables, the SRAMs and their input
+  logic, nor the reset paths (Test), and no stuck-at fault coverage has been
+  measured.
+* The fall of ``scan_en`` after the last shift edge is timed against
+  ``ring_clk`` in no mode, since the capture mode places ``ring_clk``'s edge at
+  30 ns and the shift mode holds ``scan_en``. A timing run with both clocks on
+  one edge (capture-01 record) gave 3.79 ns of hold slack at the slow corner
+  and 1.40 ns at the fast one on release 1.1's layout.
 * The typical corner has no timing view and the fast corner no power figure.
 * The GDS view is read only for its top cell and extent. Abutment with the
   neighbours, the Metal5 supply shapes on the west and east edges included,
