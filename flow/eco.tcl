@@ -92,6 +92,8 @@ proc worst_slack_corner_pin {pin corner min_max} {
     return [[lindex $ends 0] slack]
 }
 
+source $::env(PROJECT_ROOT)/flow/clock_connectivity.tcl
+
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -273,8 +275,9 @@ global_route -end_incremental
 # The router reads the clock nets' old wires back against their non-default spacing and marks about 1,800 spots
 # on Metal1 and Metal2 that its own route had left clean and that sign-off's DRC passes; from its fourth pass it
 # would reroute the clock trees around them. The rules are taken off for the route and put back after it.
-# With nothing changed the route is skipped. On release 1.1's first run it still found 88 such spots on the
-# spine's wide wires, and its repair left the clk port net without a connection in the extracted SPEF (STA-1670).
+# With nothing changed the route is skipped. The router writes every wire again, and it drops the far end of a
+# segment that ends with the rule's wire extension but does not start with it. On release 1.1's first run that
+# cut 28 clock nets and took the clk port off its wire (STA-1670), so the clock wires are checked after the route.
 if {$touched > 0} {
     set clock_rules [dict create]
     foreach net [$block getNets] {
@@ -301,6 +304,7 @@ if {$touched > 0} {
 } else {
     utl::info FLW 984 "No net changed, so the routed wires are kept as they are."
 }
+check_clock_wires
 
 filler_placement $::env(FILL_CELLS)
 global_connect
