@@ -326,9 +326,10 @@ ns of setup and 28.8 ns of hold at the slow corner in t2).
        drives the macro inputs.
      - moderate
      - The integration notes state that scan reaches neither. ``make
-       scan-capture`` sets the SRAM state alike in both simulations and
-       lists the read-data flops that it cannot compare.
-     - ``make scan-capture``
+       scan-capture`` sets the SRAM state alike in both simulations after
+       the load, so its 240 read-data flops compare, and it prints their
+       count with the reason that a tester cannot do the same.
+     - ``make scan-capture`` (scan-capture-01 record)
    * - TR-7
      - Leaving test mode was not specified. With both resets high, the
        synchronizers' second stages keep the last bits shifted into them,

@@ -206,3 +206,30 @@ Runs
      - 0
      - 0 (router); DRC and LVS pass; SIGNOFF PASS
      - 53.5% at the placement input, 60.0% routed
+   * - `capture-01 <capture_01.rst>`_
+     - 8a72d66 to 900636e, on release-1.1's databases
+     - sign-off timing of the three modes (t1 to t4); mode timing after the tree and after the ECO
+     - +0.175 (sign-off, ``func``); ``capture`` +0.716
+     - 0 (sign-off)
+     - +0.072 (sign-off, every mode)
+     - not run
+     - not run
+     - unchanged
+   * - `eco-01 <eco_01.rst>`_
+     - 0b23193 and its parent, on a copy of release-1.1's routed database, 4 threads
+     - the ECO's idle route reproduced (STA-1670), and an ECO with 20 delay cells
+     - +0.175 (ECO session)
+     - 0 (ECO session)
+     - +0.077 (fast, ECO session); +0.091 with the trial's rule wires put back
+     - not run
+     - 88 Metal2 spacing (router, idle route)
+     - unchanged
+   * - `scan-capture-01 <scan_capture_01.rst>`_
+     - release-1.1's final netlist
+     - ``make scan-capture``: four states, every flop compared; a netlist with chain 3's scan enables tied high fails
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged

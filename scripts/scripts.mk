@@ -15,6 +15,7 @@ CTS_SDC ?= $(SCRIPTS_RESULTS)/4_cts.sdc
 SIGNOFF_TIMING ?= build/signoff/fifer_ros/timing
 CLOCK_SPEF ?= build/signoff/fifer_ros/parasitics/slow_1p08V_125C.spef
 SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_CAPTURE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 POWER_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 POWER_ODB ?= $(FINAL_RESULTS)/6_final.odb
 POWER_SDC ?= $(FINAL_RESULTS)/6_final.sdc
@@ -31,7 +32,7 @@ START_UTILIZATION_MAX := 54
 START_SKIP := ^place\d+$$
 ROUTED_UTILIZATION := 70
 
-.PHONY: cell-count clock-gates utilization utilization-start utilization-routed hold-gap xcheck clock-report scan-shift power project-checks
+.PHONY: cell-count clock-gates utilization utilization-start utilization-routed hold-gap xcheck clock-report scan-shift scan-capture power project-checks
 
 cell-count:
 	$(SCRIPTS_PYTHON) scripts/count_cells.py
@@ -68,6 +69,9 @@ hold-gap:
 scan-shift:
 	$(SCRIPTS_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
 
+scan-capture:
+	$(SCRIPTS_PYTHON) scripts/scan_capture.py $(SCAN_CAPTURE_NETLIST)
+
 # Both corners run before the target fails, so that a miss at one corner still shows the other's figures.
 POWER_RUN = ODB=$(POWER_ODB) SDC=$(POWER_SDC) ACTIVITY_DIR=$(SCRIPTS_WORK)/power ACTIVITY_SCOPE=power_tb/dut
 
@@ -86,7 +90,7 @@ readback:
 # Every check runs, and the target fails if any of them failed.
 project-checks:
 	@failed=; \
-	for check in clock-gates utilization xcheck clock-report scan-shift power; do \
+	for check in clock-gates utilization xcheck clock-report scan-shift scan-capture power; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
