@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |run| replace:: release-1.1
+.. |run| replace:: release-1.2
 
 Fifer-ROS is delivered as one hard block, ``fifer_ros``, for the slot between
 the corner-turn front end (north) and the moment estimator (south) of the
@@ -215,8 +215,11 @@ of the insertion table):
      - asynchronous
      - 7.5 ns to the synchronizer, no hold check
 
-The two port tables below are release-1.0's read-back and were not renewed
-from release-1.1's, which passed its read-back. The read-back gives the
+The two port tables below are release-1.0's read-back of the functional
+views and were not renewed from release-1.1's or release-1.2's, which passed
+their read-backs in every mode. Release 1.2's capture views give ``scan_en``
+3.088 ns of setup and 0.427 ns of hold against ``clk`` at the slow corner, and
+0.924 and 0.379 ns at the fast one. The read-back gives the
 timing that the chip sees at the pins. The setup and
 hold are the check arcs of each input against the clock at the block's clock
 pin, and the clock-to-output is taken at a load of 10 fF. Each cell holds the

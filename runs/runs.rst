@@ -233,3 +233,12 @@ Runs
      - not run
      - not run
      - unchanged
+   * - `release-1.2 <release_1_2.rst>`_
+     - bfd36fa
+     - new clone, ECO, views per mode, full sign-off in three modes, ``--release``
+     - +0.175 (sign-off); ``capture`` +0.344 fast
+     - 0 (sign-off)
+     - +0.072 (sign-off, every mode)
+     - 0
+     - 0 (router); DRC and LVS pass; SIGNOFF PASS
+     - 53.5% at the placement input, 60.0% routed
