@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/fifer_ros.toml
 
-.PHONY: all ci tables cases model-test signoff-quick signoff-early signoff picture clean
+.PHONY: all ci tables cases model-test signoff-quick signoff-early signoff layout-digest picture clean
 
 all: place
 
@@ -40,11 +40,21 @@ signoff-early: place
 # report. Every step runs even when one before it fails, and each failure shows in the exit code.
 signoff: eco
 	status=0; \
+	$(MAKE) --no-print-directory layout-digest || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory readback || status=1; \
 	exit $$status
+
+# Digest of the final layout
+# The DEF holds no time stamp, so two runs that build the same layout give the same digest.
+FINAL_DEF := build/flow/results/ihp-sg13g2/fifer_ros/eco/6_final.def
+
+layout-digest:
+	mkdir -p build/scripts
+	test -s $(FINAL_DEF)
+	sha256sum $(FINAL_DEF) | tee build/scripts/layout_digest.txt
 
 # Placed picture, registers coloured by unit
 PICTURE_ODB ?= $(PLACED_ODB)

@@ -39,7 +39,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 # Unconstrained endpoints and other setup faults
 # Scan pins of flops that are not stitched yet have no net, and an asynchronous input needs no input delay where a
-# set_max_delay bounds its paths. Both are left out. The database escapes brackets in names and the timer does not.
+# set_max_delay bounds its paths. Both are left out, and so are the spare registers' clock pins while they sit on
+# their cluster's tie net. The database escapes brackets in names and the timer does not.
 estimate_parasitics -placement
 with_output_to_variable setup_text {check_setup -verbose}
 set loose {}
@@ -48,6 +49,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         set mterm [$iterm getMTerm]
         if {[$iterm getNet] eq "NULL" && [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
             lappend loose [string map {\\ {}} [$inst getName]]/[$mterm getName]
+        }
+        if {[string match spare_*_reg [$inst getName]] && [$mterm getName] eq "CLK" && [$iterm getNet] ne "NULL"
+            && [string match spare_*_tie*_net [[$iterm getNet] getName]]} {
+            lappend loose [$inst getName]/CLK
         }
     }
 }
