@@ -21,8 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls
 # scan_mode stays high from the first shift to the last, which opens every clock gate and bypasses the reset
-# synchronizers. scan_en is timed as a scan input, so its fall before the capture edge and its rise after it are
-# both checked at every scan flop.
+# synchronizers. scan_en is timed at every scan flop, its fall before the capture edge and its rise after it.
 set_case_analysis 1 [get_ports scan_mode]
 
 # The tester holds both resets inactive through the capture, as in the shift.
@@ -30,3 +29,13 @@ set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 source [file join [file dirname [info script]] interfaces.sdc]
+
+# Scan enable
+# scan_en falls after the last shift edge, and rises after the capture, 5 to 16 ns after the mean clk arrival. The
+# window opens 5 ns late because the tester may place ring_clk's last shift edge up to 5 ns after clk's.
+set_input_delay {*}$main_outside -min 5.0 [get_ports scan_en]
+
+# The capture waveform has no ring_clk edge at the last shift, so the default hold check at the ring_clk scan enables
+# falls on the ring_clk edge 10 ns before scan_en's clk edge. A minimum delay of zero moves that check onto the clk
+# edge, where both clocks rise in the last shift, and the 5 ns uncertainty between the clocks still applies.
+set_min_delay 0.0 -from [get_ports scan_en] -to [get_pins -filter "lib_pin_name == SCE" [all_registers -clock ring_clk -data_pins]]

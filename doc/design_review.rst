@@ -306,10 +306,15 @@ ns of setup and 28.8 ns of hold at the slow corner in t2).
        shift holds ``scan_en`` high. Only t1, with one edge, timed it (3.79
        ns slow, 1.40 ns fast at ``u_ring_reset.first_stage``).
      - minor
-     - Open. Timing ``scan_en`` in shift would give the shift views arcs
-       that the protocol does not use. The case and its figures are listed
-       in the integration notes.
-     - Run t1 only
+     - The protocol opens ``scan_en``'s window, for the fall and the rise,
+       5 ns after the mean ``clk`` arrival, which is after the latest
+       ``ring_clk`` edge. Capture times the window (5 to 16 ns), and a
+       minimum delay of zero from ``scan_en`` to the ``ring_clk`` scan
+       enables puts their hold check on the last shift edge, with the 5 ns
+       skew. Shift still holds ``scan_en``.
+     - Sign-off timing in capture, scan-en-01 record (hold at the
+       ``ring_clk`` scan enables 3.84 ns slow and 1.45 ns fast on release
+       1.2's layout, -1.16 and -3.55 ns with the old window)
    * - TR-5
      - The test enable of all 354 clock gates is ``scan_mode``, and
        ``scan_en`` reaches none, so every gate is open through the capture
@@ -363,3 +368,117 @@ ns of setup and 28.8 ns of hold at the slow corner in t2).
      - The reset bounds moved to the functional mode's file with the
        crossings.
      - Sign-off ``exceptions`` and ``constrained`` in every mode
+
+Spare cell review
+-----------------
+
+The spare clusters are new in this release, so their plan was reviewed from
+the requirements, the specification's spare cell, floorplan and clock
+structure sections, the insertion script and this release's placed and clock
+tree databases. The cases worked through were the next change request (bit 49
+of beat 0 as the OR of the six saturation flags, and ``VERSION`` reading
+0x0101), a fix at the east end and beside each SRAM, a spare register clocked
+at 133 MHz, the tie cells, and what repair, the tree, fill, scan, the ECO
+stage and the project's figures do to a spare. The change request fits the
+plan. The result register for bit 49 already exists, because bit 49 carries
+data in beats 1 to 3, so the fix goes into its new-data logic and the port
+stays registered. It takes ``and4``, ``and3``, ``or3``, ``oai`` and ``inv0``
+of ``spare_x16_y2``, 62 to 159 um from the six flag nets and 224 um from the
+register's input gate. A trial connection after the clock tree left 0.39 ns
+of setup slack at that register at the slow corner (0.80 ns before,
+placement parasitics). ``VERSION`` is merged into the read multiplexer, so no
+tie change can set bit 0. An OR of the address-0 decode into read-data bit 0
+takes gates of ``spare_x00_y2``, 37 to 116 um from the read-data logic. The
+tie nets carry 8, 8, 8 and 7 loads against Liberty's limit of 8, and an
+early sign-off run on the placed database passed ``constrained`` with all 90
+tied registers, although ``check_setup`` itself lists their clock pins as
+unclocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The coverage bound of 189.7 um leaves about 10 um for a moved cluster,
+       but the five clusters under the input SRAMs move down 55.6 um. The
+       corner west of ``u_inbuf.u_sram0`` is then left to
+       ``spare_x00_y4``, and its last free site (237.2, 901.5) lies 200.8 um
+       away. The placed cells reach 192.0 um, but the clock tree stage moves
+       an input buffer to (237.6, 901.5), and the spare check fails at
+       201.2 um on this release's clock tree database.
+     - serious
+     - The grid has 19 columns (95 clusters, 20,685 um2, 1.5% of the
+       standard cells). Inserted on this release's global placement it gives
+       184.5 um to the worst cell and 185.0 um to the worst free site. The
+       specification derives the bound with the largest move. The other
+       figures of this review are from the 18-column grid.
+     - ``make spares`` on the clock tree and final databases
+   * - SP-2
+     - ``make spares`` fails on any spare that an ECO uses. With two inputs
+       of ``spare_x16_y2_or3`` moved to logic nets it reports both pins as
+       not on a tie of the cluster and 89 of 90 clusters complete, so the
+       change request's ECO fails the project checks, and the free cells
+       of a used cluster drop out of the coverage.
+     - moderate
+     - An input taken off its own tie counts as used, not broken. The check
+       fails only on a spare that was moved, resized, removed or joined to
+       another cluster's tie, and coverage counts every cluster that still
+       holds free cells.
+     - ``make spares`` on a trial ECO database, seen to pass with a used
+       spare and to fail with a moved one
+   * - SP-3
+     - The register joins the nearest leaf with fewer than eight loads. Such
+       a leaf is close (126 um at most, 2,789 of 2,817 leaf nets have room),
+       but 2,729 leaf nets hang below clock gates and only 80 run free. At
+       the east end ``spare_x17_y0`` would take
+       ``u_trip2.multiply_clk`` at 56 um and stop whenever that unit is
+       idle. The nearest free-running leaf is 608 um away, and 64 of the 90
+       clusters have none within 100 um. A new sink also fails the
+       ``frozen`` check of the tree.
+     - moderate
+     - Open. The register takes a leaf of the clock gate that clocks the
+       logic it joins, or a free-running leaf where that logic runs free,
+       and the ECO's sign-off names it under ``[frozen]`` ``except`` with
+       its reason.
+     - A trial ECO with a spare register, sign-off ``clocks``, ``slack``
+       and ``frozen``
+   * - SP-4
+     - A held wire can short a freed input. The ECO stage keeps every
+       unchanged wire, but a tie net that only loses loads has no new pin,
+       and its routed wire still lands on the pins that the fix moved to a
+       logic net. Disconnecting a load on a routed database leaves the
+       net's wire as it was (28.4 um before and after on ``_000035_``).
+     - moderate
+     - Every tie net that loses a load counts as changed, so its wire is
+       destroyed and routed again to the loads it keeps.
+     - A trial ECO with DRC and LVS
+   * - SP-5
+     - The ECO cannot reconnect a spare. ``dont_touch`` on the cells and tie
+       nets stops it with ODB-0369 and ODB-0370 (cell) and ODB-0372 (tie
+       net, also for the free register's pins).
+     - minor
+     - The ECO clears ``dont_touch`` on exactly the spares it uses and the
+       tie nets they leave, and sets it again before its own repair runs.
+     - A trial ECO
+   * - SP-6
+     - Every constant in a cluster is low. An AND of fewer than six inputs,
+       or the mux or XOR as an inverter, needs a high input, so an ``and4``
+       used for two signals with C and D left on their tie is stuck at 0.
+     - minor
+     - The seven AND inputs of each cluster are tied high through an
+       ``sg13g2_tiehi`` of its own, and the other 24 inputs low through three
+       ``sg13g2_tielo``.
+     - ``make spares`` (each input on a tie of its own cluster)
+   * - SP-7
+     - The power, clock-gate and scan scripts leave out every cell named
+       ``spare_*``. After an ECO, a used spare register drops out of the
+       clock-gate coverage and the used gates' switching power drops out of
+       the standard-cell power.
+     - minor
+     - Only spares that the spare cell list marks free are left out.
+     - ``make power`` and ``make clock-gates`` on a trial ECO database

@@ -41,6 +41,8 @@ Views
      - ``fifer_ros_slow.spef``, ``fifer_ros_fast.spef``
    * - Constraints, one for each mode
      - ``fifer_ros_func.sdc``, ``fifer_ros_shift.sdc``, ``fifer_ros_capture.sdc``
+   * - Spare cells, for ECOs
+     - ``fifer_ros_spares.txt``
 
 Each timing view is written in an OpenROAD session with only its own mode and
 corner loaded, because with several corners loaded the fast view takes the
@@ -210,7 +212,7 @@ of the insertion table):
      - 40% of the period, 3.0 ns in ``func`` and 16 ns in ``shift`` and ``capture``
    * - ``scan_en``
      - ``clk``
-     - 16 ns in ``capture``, held in the other modes
+     - 5 to 16 ns in ``capture``, held in the other modes
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
      - 7.5 ns to the synchronizer, no hold check
@@ -375,10 +377,17 @@ shift, which loads the next pattern. Both clocks come from the tester in test,
 from one source with the same number of pulses, and each edge may lie up to
 5 ns from its place below at the block's pins.
 
-``scan_en`` is timed like the other scan inputs, 0 to 16 ns after the mean
-clock arrival at the registers (2.53 ns after the ``clk`` edge at the pin at
-the slow corner and 1.08 ns at the fast one). ``scan_mode`` and both resets
-are static from the first shift to the last unload.
+``scan_en`` falls after the last shift edge and rises after the capture,
+each time 5 to 16 ns after the mean ``clk`` arrival at the registers. The mean
+arrival is 2.53 ns after the ``clk`` edge at the pin at the slow corner and
+1.08 ns at the fast one, so the window at the pin is 7.53 to 18.53 ns slow and
+6.08 to 17.08 ns fast. In the settle cycle it counts from where the ``clk``
+edge would be. The window opens late because the ``ring_clk`` edge may come
+5 ns after the ``clk`` edge. A fall that reaches the ``ring_clk`` registers
+before their last shift edge makes chain 0 load their functional inputs
+instead of the shifted bits. The other scan inputs keep 0 to 16 ns.
+``scan_mode`` and both resets are static from the first shift to the last
+unload.
 
 .. list-table:: Test cycles, 40 ns each
    :header-rows: 1
@@ -394,7 +403,7 @@ are static from the first shift to the last unload.
    * - Last shift
      - rises at 0 ns
      - rises at 0 ns
-     - falls after the edge, within its budget
+     - falls 5 to 16 ns after the mean ``clk`` arrival
    * - Capture
      - rises at 0 ns, falls at 20 ns
      - rises at 30 ns, falls at 35 ns
@@ -402,7 +411,7 @@ are static from the first shift to the last unload.
    * - Settle
      - no pulse
      - no pulse
-     - rises within its budget
+     - rises 5 to 16 ns after the mean ``clk`` arrival
    * - Unload
      - as in shift
      - as in shift
@@ -426,8 +435,11 @@ pair, which checks the lockup latches, and the hold of a functional input
 between the clocks is not checked because no flop takes it while ``scan_en``
 is high. In ``capture`` the two clocks are timed with the 30 ns offset above.
 Both test modes carry the 5 ns tester skew as uncertainty between the clocks.
-Every register-to-register path, the SRAM pins and the clock gates' enables
-are timed in all three modes.
+The capture waveform has no ``ring_clk`` edge at the last shift, so a minimum
+delay of zero from ``scan_en`` to the ``ring_clk`` scan enables checks their
+hold against the ``clk`` edge that ``scan_en`` counts from, where both clocks
+rise in the last shift. Every register-to-register path, the SRAM pins and the
+clock gates' enables are timed in all three modes.
 
 ``make scan-capture`` loads several states into the chains of the final
 netlist, applies one capture cycle and compares every flop that it unloads
@@ -446,6 +458,28 @@ capture patterns:
   a reset pin or the synchronizers' bypass.
 
 These rest on the functional testbench runs.
+
+Spare cells
+-----------
+
+The block holds 95 clusters of spare cells for logic fixes in metal, one at
+each point of a 19 x 5 grid over the core (Fifer-ROS specification, Spare
+cells). Every cluster has a six-input OR and AND (``or4`` into ``or3``,
+``and4`` into ``and3``), a 2:1 mux, two inverters, an AOI, an OAI, an XOR, an
+``sg13g2_buf_8`` for long wires and an ``sg13g2_dfrbpq_1`` register. Its AND
+inputs are tied high through an ``sg13g2_tiehi`` of its own and every other
+input is tied low through three ``sg13g2_tielo``, and every output is open. Every standard cell lies within 200 um (Manhattan) of a complete
+cluster. ``fifer_ros_spares.txt`` lists each spare with its cell, its place
+and orientation, its cluster, and whether an ECO has used it.
+
+A fix connects the spares that it needs to the nets of the logic and moves
+their inputs off the ties. A tie cell whose loads are all taken can stay, since
+an open tie output is legal. The register's clock pin joins a leaf clock net
+near it that drives fewer than eight registers, which is Liberty's fanout
+limit, and its reset pin joins the reset net of the logic it serves. The ECO
+stage routes only the changed nets and keeps every other wire of the block,
+so the clock tree's wires, and every layer that the fix does not need, stay as
+delivered.
 
 Power
 -----
@@ -532,11 +566,6 @@ What was not checked
 * Scan reaches neither the clock gates' enables, the SRAMs and their input
   logic, nor the reset paths (Test), and no stuck-at fault coverage has been
   measured.
-* The fall of ``scan_en`` after the last shift edge is timed against
-  ``ring_clk`` in no mode, since the capture mode places ``ring_clk``'s edge at
-  30 ns and the shift mode holds ``scan_en``. A timing run with both clocks on
-  one edge (capture-01 record) gave 3.79 ns of hold slack at the slow corner
-  and 1.40 ns at the fast one on release 1.1's layout.
 * The typical corner has no timing view and the fast corner no power figure.
 * The GDS view is read only for its top cell and extent. Abutment with the
   neighbours, the Metal5 supply shapes on the west and east edges included,

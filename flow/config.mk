@@ -69,15 +69,18 @@ export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/ring_zone.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
-# Spare clusters go in after global placement (flow/spare_cells.tcl), on a grid of 18 by 5 points, so that every
-# cell lies within 190 um of one (Manhattan). Each holds a six-input OR and AND, a mux, an inverter pair, an AOI,
-# an OAI, an XOR, a buffer for long wires and a register, on four tie cells of eight loads. Sizes are derived in
-# the specification.
-export SPARE_COLUMNS = 18
+# Spare clusters go in after global placement (flow/spare_cells.tcl), on a grid of 19 by 5 points, so that every
+# cell lies within 185 um of one (Manhattan). Each holds a six-input OR and AND, a mux, an inverter pair, an AOI,
+# an OAI, an XOR, a buffer for long wires and a register. The AND inputs sit on a tie-high cell, so that a smaller
+# AND leaves its free inputs where they are, and the others on three tie-low cells. Sizes are derived in the
+# specification.
+export SPARE_COLUMNS = 19
 export SPARE_ROWS = 5
-export SPARE_TIE_CELL = sg13g2_tielo
+export SPARE_TIE_LOW = sg13g2_tielo
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_HIGH_INPUTS = and4 and3
 export SPARE_CELLS = reg,sg13g2_dfrbpq_1,buf,sg13g2_buf_8,xor,sg13g2_xor2_1,mux,sg13g2_mux2_1,tie0,sg13g2_tielo,tie1,sg13g2_tielo \
-    or4,sg13g2_or4_1,or3,sg13g2_or3_1,and4,sg13g2_and4_1,and3,sg13g2_and3_1,inv0,sg13g2_inv_1,inv1,sg13g2_inv_1,aoi,sg13g2_a21oi_1,oai,sg13g2_o21ai_1,tie2,sg13g2_tielo,tie3,sg13g2_tielo
+    or4,sg13g2_or4_1,or3,sg13g2_or3_1,and4,sg13g2_and4_1,and3,sg13g2_and3_1,inv0,sg13g2_inv_1,inv1,sg13g2_inv_1,aoi,sg13g2_a21oi_1,oai,sg13g2_o21ai_1,tie2,sg13g2_tielo,tie3,sg13g2_tiehi
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 # Repair works on the worst 5% of the failing endpoints at each stage, which bounds its run time.
 export TNS_END_PERCENT = 5

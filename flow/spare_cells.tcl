@@ -127,8 +127,8 @@ for {set grid_y 0} {$grid_y < $grid_rows} {incr grid_y} {
         lappend blocked [list $x_low $y_low [expr {$x_low + $cluster_width}] [expr {$y_low + $cluster_height}]]
 
         # Cells, row by row
-        set inputs {}
-        set ties {}
+        set inputs [dict create]
+        set ties [dict create]
         set row_y $y_low
         foreach row_cells $layout {
             set x $x_low
@@ -141,12 +141,16 @@ for {set grid_y 0} {$grid_y < $grid_rows} {incr grid_y} {
                 puts $list_file "$cluster [$inst getName] [$master getName] [ord::dbu_to_microns $x]\
                     [ord::dbu_to_microns $row_y] $orient"
                 incr cell_count
-                if {[$master getName] eq $::env(SPARE_TIE_CELL)} {
-                    lappend ties $inst
+                if {[$master getName] in [list $::env(SPARE_TIE_LOW) $::env(SPARE_TIE_HIGH)]} {
+                    dict lappend ties [$master getName] $inst
                 } else {
+                    set tie $::env(SPARE_TIE_LOW)
+                    if {$name in $::env(SPARE_HIGH_INPUTS)} {
+                        set tie $::env(SPARE_TIE_HIGH)
+                    }
                     foreach iterm [$inst getITerms] {
                         if {[$iterm isInputSignal]} {
-                            lappend inputs $iterm
+                            dict lappend inputs $tie $iterm
                         }
                     }
                 }
@@ -159,23 +163,27 @@ for {set grid_y 0} {$grid_y < $grid_rows} {incr grid_y} {
         }
 
         # Inputs on the cluster's own ties, eight loads each
-        if {[llength $inputs] > [llength $ties] * $tie_fanout} {
-            utl::error FLW 966 "$cluster has [llength $inputs] inputs for [llength $ties] ties."
-        }
         set index 0
-        foreach tie $ties {
-            set net [odb::dbNet_create $block ${cluster}_tie${index}_net]
-            $net setSigType SIGNAL
-            foreach iterm [$tie getITerms] {
-                if {[$iterm isOutputSignal]} {
+        dict for {tie_master cells} $ties {
+            set loads [expr {[dict exists $inputs $tie_master] ? [dict get $inputs $tie_master] : {}}]
+            if {[llength $loads] > [llength $cells] * $tie_fanout} {
+                utl::error FLW 966 "$cluster has [llength $loads] inputs for [llength $cells] cells of $tie_master."
+            }
+            foreach tie $cells {
+                set net [odb::dbNet_create $block ${cluster}_tie${index}_net]
+                $net setSigType SIGNAL
+                foreach iterm [$tie getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm connect $net
+                    }
+                }
+                foreach iterm [lrange $loads 0 [expr {$tie_fanout - 1}]] {
                     $iterm connect $net
                 }
+                set loads [lrange $loads $tie_fanout end]
+                $net setDoNotTouch 1
+                incr index
             }
-            foreach iterm [lrange $inputs [expr {$index * $tie_fanout}] [expr {($index + 1) * $tie_fanout - 1}]] {
-                $iterm connect $net
-            }
-            $net setDoNotTouch 1
-            incr index
         }
     }
 }

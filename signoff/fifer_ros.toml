@@ -64,6 +64,12 @@ name = "ring_out_*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 18.0]
 
+# scan_en has a window of its own in capture, which opens after ring_clk's last shift edge at the tester's 5 ns skew
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [5.0, 16.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift", "capture"]
