@@ -143,6 +143,9 @@ foreach inst $macros {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 puts $report "cells [llength $cells] [format %.0f [expr {$cell_area / 1e6}]]"
+set spares [lmap cell $cells {if {![regexp {^spare_x\d+_y\d+_} [$cell getName]]} continue; set cell}]
+set spare_area [tcl::mathop::+ 0.0 {*}[lmap cell $spares {expr {double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}}]]
+puts $report "spares [llength $spares] [format %.0f [expr {$spare_area / 1e6}]]"
 puts $report "utilization [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]"
 
 # Pins
@@ -169,6 +172,7 @@ set scan_flops 0
 foreach inst $cells {
     set master [$inst getMaster]
     if {![$master isSequential] || ![string match sg13g2_*df* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     incr flops
     if {[string match sg13g2_sdf* [$master getName]]} {
         incr scan_flops

@@ -54,7 +54,14 @@ class Checks:
 
 def read_config(path):
     settings = {}
+    # A value continued with a backslash is joined with one space, as make joins it.
+    statements = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if statements and statements[-1][1].endswith("\\"):
+            statements[-1] = (statements[-1][0], statements[-1][1][:-1].rstrip() + " " + line.strip())
+        else:
+            statements.append((number, line))
+    for number, line in statements:
         text = line.strip()
         if not text or text.startswith("#") or text.startswith("-include ") or re.fullmatch(r"export\s+\w+", text):
             continue
@@ -75,6 +82,7 @@ def read_report(path):
         "halo": rf"halo (\S+) {numbers} {numbers} (\d+)$",
         "supply_layer": r"supply_layer (\S+)$",
         "cells": r"cells (\d+) (\d+)$",
+        "spares": r"spares (\d+) (\d+)$",
         "utilization": rf"utilization {numbers}$",
         "pin": rf"pin (\S+) (north|south|east|west|none) {numbers} {numbers}$",
         "flops": r"flops (\d+)$",
@@ -142,6 +150,12 @@ def main():
     utilization = report["utilization"]
     print(f"     utilization {100 * utilization:.1f}% of the core ({report['cells'][0]} cells)")
     checks.expect(utilization <= MAX_UTILIZATION, "utilization", f"{100 * utilization:.1f}% exceeds {100 * MAX_UTILIZATION:.0f}%")
+
+    # Spare cells, printed only, since a layout built with SPARES=0 has none and make spares checks them
+    if "spares" in report:
+        spares, spare_area = report["spares"]
+        share = 100 * spare_area / ((core_x1 - core_x0) * (core_y1 - core_y0))
+        print(f"     spares {spares} cells in {spare_area} um2, {share:.2f}% of the core")
 
     # Macros
     macros = {name: rest for name, *rest in report["macros"]}

@@ -9,6 +9,7 @@ from collections import Counter
 from pathlib import Path
 
 GATE_CELLS = {"sg13g2_slgcp_1": "GCLK", "sg13g2_lgcp_1": "GCLK"}
+SPARE_NAME = re.compile(r"spare_x\d+_y\d+_")
 DEFAULT_LIMIT = 90.0
 
 
@@ -128,8 +129,9 @@ def coverage(instances, aliases, cells):
                 if pin in pins:
                     drivers[root(pins[pin])] = (name, master, pins)
 
+    # Spare registers have their clock tied low and are no part of the design's logic.
     flops = [(name, master, pins) for name, master, pins in instances
-             if master in cells and cells[master]["clock"]]
+             if master in cells and cells[master]["clock"] and not SPARE_NAME.match(name)]
     if not flops:
         fail("no flip-flops found")
 
@@ -195,9 +197,12 @@ def main():
     total = len(gated) + len(ungated)
     share = 100.0 * len(gated) / total
     gate_count = sum(1 for _, master, _ in instances if master in GATE_CELLS)
+    spares = [name for name, master, _ in instances
+              if SPARE_NAME.match(name) and master in cells and cells[master]["clock"]]
 
     print(f"netlist      {args.netlist}")
     print(f"flops        {total}")
+    print(f"spare flops  {len(spares)} (not counted)")
     print(f"clock gates  {gate_count}")
     print(f"gated flops  {len(gated)}")
     print(f"coverage     {share:.1f} %  (limit {args.limit:.0f} %)")

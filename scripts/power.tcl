@@ -118,6 +118,23 @@ proc clock_level_power {} {
     return $result
 }
 
+# Spare cells
+# They are left out of the standard-cell figures and listed apart. Their inputs are tied, so they draw leakage only.
+set spare_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_x\d+_y\d+_} [$inst getName]]} {
+        lappend spare_cells [sta::find_instance [$inst getName]]
+    }
+}
+
+proc spare_power {} {
+    set total {0.0 0.0 0.0 0.0}
+    foreach inst $::spare_cells {
+        set total [lmap sum $total value [sta::instance_power $inst [sta::cmd_scene]] {expr {$sum + $value}}]
+    }
+    return $total
+}
+
 proc milliwatts {value} {
     format %.3f [expr {1e3 * $value}]
 }
@@ -131,15 +148,18 @@ foreach library $libraries {
 }
 
 set table {}
+set spare_table {}
 foreach load $loads {
     read_saif -scope $scope $activity/$load.saif
     set annotation($load) [check_annotation $load]
     set result [groups]
+    set spares [spare_power]
     set cells {}
     foreach index {0 1 2 3} {
         lappend cells [expr {[lindex [dict get $result design] $index] - [lindex [dict get $result macro] $index] \
-            - [lindex [dict get $result pad] $index]}]
+            - [lindex [dict get $result pad] $index] - [lindex $spares $index]}]
     }
+    lappend spare_table [list $load {*}[lmap value $spares {format %.3f [expr {1e6 * $value}]}]]
     set power($load) [lindex $cells 3]
     set levels($load) [clock_level_power]
     set clock [lindex [dict get $result clock] 3]
@@ -156,6 +176,12 @@ puts [format "%-10s %9s %9s %9s %9s %9s %6s   %9s %9s %9s %9s" load internal swi
     internal switching leakage total]
 foreach row $table {
     puts [format "%-10s %9s %9s %9s %9s %9s %5s%%   %9s %9s %9s %9s" {*}$row]
+}
+puts ""
+puts "Spare cells, [llength $spare_cells] of them, not in the standard-cell figures, uW"
+puts [format "%-10s %9s %9s %9s %9s" load internal switching leakage total]
+foreach row $spare_table {
+    puts [format "%-10s %9s %9s %9s %9s" {*}$row]
 }
 puts ""
 if {$power(full) <= 0} {

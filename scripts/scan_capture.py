@@ -39,6 +39,7 @@ PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LATCH = re.compile(r"sg13g2_dl\w+$")
+SPARE_NAME = re.compile(r"spare_x\d+_y\d+_")
 SRAM_MODEL = "i_SRAM_1P_behavioral_bm_bist"
 INPUT_WIDTHS = (1, 16, 16, 16, 1, 1, 16)
 
@@ -130,7 +131,11 @@ class Netlist:
         if parsed != declared:
             fail(f"{declared - parsed} of {declared} cell instances in {path} could not be read")
         self.flops = sorted(name for name, (cell, _) in self.cells.items() if SCAN_FLOP.match(cell))
-        self.plain_flops = sorted(name for name, (cell, _) in self.cells.items() if PLAIN_FLOP.match(cell))
+        # Spare registers are held in reset with no clock, outside the chains.
+        self.spare_flops = sorted(name for name, (cell, _) in self.cells.items()
+                                  if PLAIN_FLOP.match(cell) and SPARE_NAME.match(name))
+        self.plain_flops = sorted(name for name, (cell, _) in self.cells.items()
+                                  if PLAIN_FLOP.match(cell) and not SPARE_NAME.match(name))
 
     def source(self, net):
         """Walk back from a scan data net, through buffers, inverters and lockup latches, to a flop or scan_in."""
@@ -545,6 +550,7 @@ def main():
     print(f"netlist      {args.netlist}")
     print(f"chains       {len(netlist.flops)} scan flops on {CHAINS} chains of {min(lengths)} to {depth}, "
           f"lockup latches {', '.join(latches) or 'none'}")
+    print(f"spares       {len(netlist.spare_flops)} spare flops left out")
 
     # Netlist bench, beside the RTL's register list
     write_netlist_access(work / "scan_capture_srams.svh", macros)

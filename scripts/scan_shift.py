@@ -63,7 +63,9 @@ def main():
     if "sg13g2_lgcp_1 " in text:
         fail("the netlist uses sg13g2_lgcp_1, which has no simulation model here")
     scan_flops = len(re.findall(r"\bsg13g2_sdf\w+\s+\S+\s*\(", text))
-    plain_flops = len(re.findall(r"\bsg13g2_df\w+\s+\S+\s*\(", text))
+    plain_names = re.findall(r"\bsg13g2_df\w+\s+(\S+)\s*\(", text)
+    spare_flops = sum(1 for name in plain_names if re.match(r"\\?spare_x\d+_y\d+_", name))
+    plain_flops = len(plain_names) - spare_flops
     if scan_flops == 0:
         fail(f"{args.netlist} has no scan flops, so no chain can exist")
 
@@ -107,7 +109,7 @@ def main():
         mean = sum(lengths.values()) / len(lengths)
         spread = max(abs(length - mean) / mean for length in lengths.values())
         print(f"scan flops   {scan_flops} in the netlist, {sum(lengths.values())} on the chains, "
-              f"{plain_flops} flops without scan")
+              f"{plain_flops} flops without scan, {spare_flops} spare flops left out")
         print(f"balance      {100 * spread:.1f} % largest departure from the mean of {mean:.1f} "
               f"(limit {args.balance:.0f} %)")
         if len(lengths) == CHAINS and spread > args.balance / 100:

@@ -4,6 +4,7 @@ SCRIPTS_RESULTS := build/flow/results/ihp-sg13g2/fifer_ros/base
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/fifer_ros/eco
 SCRIPTS_WORK := build/scripts
 SCRIPTS_OPENROAD := openroad -no_init -no_splash -exit
+SCRIPTS_OPENROAD_PYTHON := openroad -python -no_splash -exit
 SCRIPTS_PYTHON ?= python3
 
 # Inputs, each of which can be set on the command line
@@ -23,16 +24,21 @@ POWER_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 POWER_SLOW_SPEF ?= $(firstword $(wildcard build/views/fifer_ros_slow.spef) $(POWER_SPEF))
 READBACK_VIEWS ?= build/views
 READBACK_SIGNOFF ?= build/signoff/fifer_ros
+SPARES_INSERTED ?= $(SCRIPTS_RESULTS)/3_spares.txt
+SPARES_LIST ?= $(SCRIPTS_WORK)/fifer_ros_spares.txt
+SPARE_PICTURE_ODB ?= $(ROUTED_ODB)
 
 # The placement's input, after the tie merge and before timing repair, is held to the starting utilization of
 # 53% within one point, and the routed block to what routes clean. The buffers of the timing-driven global placer
-# (place*) are timing repair, so they are left out of the first figure.
+# (place*) are timing repair, so they are left out of the first figure. So are the spare cells, which are no part of
+# the logic, while the routed figure counts them.
 START_UTILIZATION_MIN := 52
 START_UTILIZATION_MAX := 54
 START_SKIP := ^place\d+$$
 ROUTED_UTILIZATION := 70
 
-.PHONY: cell-count clock-gates utilization utilization-start utilization-routed hold-gap xcheck clock-report scan-shift scan-capture power project-checks
+.PHONY: cell-count clock-gates utilization utilization-start utilization-routed hold-gap xcheck clock-report scan-shift \
+    scan-capture power spares spare-picture project-checks
 
 cell-count:
 	$(SCRIPTS_PYTHON) scripts/count_cells.py
@@ -43,11 +49,11 @@ clock-gates:
 utilization: utilization-start utilization-routed
 
 utilization-start:
-	ODB=$(START_ODB) MIN=$(START_UTILIZATION_MIN) LIMIT=$(START_UTILIZATION_MAX) SKIP='$(START_SKIP)' \
+	ODB=$(START_ODB) MIN=$(START_UTILIZATION_MIN) LIMIT=$(START_UTILIZATION_MAX) SKIP='$(START_SKIP)' WITH_SPARES=0 \
 	    $(SCRIPTS_OPENROAD) scripts/utilization.tcl
 
 utilization-routed:
-	ODB=$(ROUTED_ODB) LIMIT=$(ROUTED_UTILIZATION) $(SCRIPTS_OPENROAD) scripts/utilization.tcl
+	ODB=$(ROUTED_ODB) LIMIT=$(ROUTED_UTILIZATION) WITH_SPARES=1 $(SCRIPTS_OPENROAD) scripts/utilization.tcl
 
 xcheck:
 	$(SCRIPTS_PYTHON) scripts/xcheck.py
@@ -87,10 +93,23 @@ readback:
 	$(SCRIPTS_PYTHON) scripts/readback.py --views $(READBACK_VIEWS) --signoff $(READBACK_SIGNOFF) \
 	    --work $(SCRIPTS_WORK)/readback
 
+# Spare clusters of the final block against the list of the insertion, and the spare cell list for the chip. A
+# layout built with SPARES=0 must hold none.
+SPARE_DISTANCE := 200
+
+spares:
+	mkdir -p $(dir $(SPARES_LIST))
+	$(SCRIPTS_OPENROAD_PYTHON) scripts/spares.py $(ROUTED_ODB) --inserted $(SPARES_INSERTED) --list $(SPARES_LIST) \
+	    --limit $(SPARE_DISTANCE) $(if $(filter 0,$(SPARES)),--none)
+
+spare-picture:
+	mkdir -p runs/pictures
+	$(SCRIPTS_OPENROAD_PYTHON) scripts/spare_picture.py $(SPARE_PICTURE_ODB) runs/pictures/spares.png
+
 # Every check runs, and the target fails if any of them failed.
 project-checks:
 	@failed=; \
-	for check in clock-gates utilization xcheck clock-report scan-shift scan-capture power; do \
+	for check in clock-gates utilization xcheck clock-report scan-shift scan-capture power spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

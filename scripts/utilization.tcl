@@ -29,6 +29,15 @@ set skip ""
 if {[info exists ::env(SKIP)]} {
     set skip $::env(SKIP)
 }
+# Spare cells are counted apart. WITH_SPARES=0 leaves them out of the judged figure, as the starting utilization
+# of the logic needs.
+set with_spares 1
+if {[info exists ::env(WITH_SPARES)] && $::env(WITH_SPARES) ne ""} {
+    if {$::env(WITH_SPARES) ni {0 1}} {
+        fail "WITH_SPARES is 0 or 1, not $::env(WITH_SPARES)"
+    }
+    set with_spares $::env(WITH_SPARES)
+}
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -43,8 +52,8 @@ if {$core_area <= 0} {
 }
 
 # Area by kind of master
-array set area {logic 0.0 physical 0.0 macro 0.0 fill 0.0 skipped 0.0}
-array set count {logic 0 physical 0 macro 0 fill 0 skipped 0}
+array set area {logic 0.0 physical 0.0 macro 0.0 fill 0.0 skipped 0.0 spare 0.0}
+array set count {logic 0 physical 0 macro 0 fill 0 skipped 0 spare 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -60,6 +69,9 @@ foreach inst [$block getInsts] {
     if {$kind eq "logic" && [regexp {_(fill|decap)_} [$master getName]]} {
         set kind fill
     }
+    if {$kind eq "logic" && [regexp {^spare_x\d+_y\d+_} [$inst getName]]} {
+        set kind spare
+    }
     if {$kind eq "logic" && $skip ne "" && [regexp -- $skip [$inst getName]]} {
         set kind skipped
     }
@@ -71,17 +83,22 @@ if {$count(logic) == 0} {
 }
 
 set used [expr {$area(logic) + $area(physical) + $area(macro)}]
-set utilization [expr {100.0 * $used / $core_area}]
+set without [expr {100.0 * $used / $core_area}]
+set with [expr {100.0 * ($used + $area(spare)) / $core_area}]
+set utilization [expr {$with_spares ? $with : $without}]
 puts "database     $::env(ODB)"
 puts [format "core         %.0f um2" $core_area]
 puts [format "cells        %d in %.0f um2" $count(logic) $area(logic)]
 puts [format "taps, diodes %d in %.0f um2" $count(physical) $area(physical)]
 puts [format "macros       %d in %.0f um2" $count(macro) $area(macro)]
 puts [format "fill, decap  %d in %.0f um2 (not counted)" $count(fill) $area(fill)]
+puts [format "spares       %d in %.0f um2" $count(spare) $area(spare)]
 if {$skip ne ""} {
     puts [format "left out     %d in %.0f um2 (names matching %s)" $count(skipped) $area(skipped) $skip]
 }
-puts [format "utilization  %.1f %% (limits %.1f %% to %.1f %%)" $utilization $floor $limit]
+puts [format "utilization  %.1f %% without spares, %.1f %% with them" $without $with]
+puts [format "judged       %.1f %% %s spares (limits %.1f %% to %.1f %%)" $utilization \
+    [expr {$with_spares ? "with" : "without"}] $floor $limit]
 if {$utilization > $limit} {
     puts [format "FAIL utilization %.1f %% is over %.1f %%" $utilization $limit]
     exit 1
