@@ -27,9 +27,9 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/synth.stamp flow/config.mk:Floorplan flow/siz
     flow/tracks.tcl flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOORPLAN_OUTPUTS = 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
     2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc
-PLACE_INPUTS = $(FLOW_RESULTS)/floorplan.stamp flow/config.mk:Placement flow/ring_zone.tcl flow/pins.tcl \
-    flow/global_place_post.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/stage_reports.tcl
-PLACE_OUTPUTS = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
+PLACE_INPUTS = $(FLOW_RESULTS)/floorplan.stamp $(FLOW_WORK)/spares.txt flow/config.mk:Placement flow/ring_zone.tcl flow/pins.tcl \
+    flow/global_place_post.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/place_repair.tcl flow/stage_reports.tcl
+PLACE_OUTPUTS = 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_spares.txt 3_3_place_gp.odb 3_4_place_resized.odb \
     3_5_place_dp.odb 3_place.odb 3_place.sdc
 CTS_INPUTS = $(FLOW_RESULTS)/place.stamp flow/config.mk:Clocks flow/clock_tree.tcl flow/clock_input.tcl \
     flow/clock_fanout.tcl flow/cts_repair.tcl flow/wire_rc.tcl flow/stage_reports.tcl
@@ -53,6 +53,16 @@ ORFS += PRE_CTS_TCL=$(CURDIR)/flow/clock_spine.tcl POST_CTS_TCL=$(CURDIR)/flow/c
 else ifneq ($(CLOCK_TREE),tool)
 $(error CLOCK_TREE is spine or tool, not $(CLOCK_TREE))
 endif
+# Spares
+# SPARES=0 builds the layout without spare cells, as releases 1.0 to 1.2 were built. The choice is written to a
+# file, so that the placement stage sees it among its inputs.
+SPARES ?= 1
+ifeq ($(SPARES),0)
+ORFS += SPARE_COLUMNS=0 SPARE_ROWS=0
+else ifneq ($(SPARES),1)
+$(error SPARES is 0 or 1, not $(SPARES))
+endif
+
 GRT_INPUTS = $(FLOW_RESULTS)/cts.stamp flow/config.mk:Routing flow/route_layers.tcl
 GRT_OUTPUTS = 5_1_grt.odb 5_1_grt.sdc
 ROUTE_INPUTS = $(FLOW_RESULTS)/grt.stamp flow/config.mk:Routing
@@ -110,6 +120,7 @@ floorplan: synth
 	$(call stage_record,floorplan,$(FLOORPLAN_INPUTS))
 
 place: floorplan
+	echo "SPARES=$(SPARES)" > $(FLOW_WORK)/spares.txt
 	$(call stage_check,place,$(PLACE_INPUTS),$(PLACE_OUTPUTS))
 	$(ORFS) place
 	$(call stage_record,place,$(PLACE_INPUTS))
@@ -192,7 +203,8 @@ VIEWS = build/views
 VIEW_RUN = $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
 VIEW_FILES = fifer_ros.gds fifer_ros.lef fifer_ros.v fifer_ros_slow.spef fifer_ros_fast.spef \
     fifer_ros_slow.lib fifer_ros_fast.lib fifer_ros_shift_slow.lib fifer_ros_shift_fast.lib \
-    fifer_ros_capture_slow.lib fifer_ros_capture_fast.lib fifer_ros_func.sdc fifer_ros_shift.sdc fifer_ros_capture.sdc
+    fifer_ros_capture_slow.lib fifer_ros_capture_fast.lib fifer_ros_func.sdc fifer_ros_shift.sdc fifer_ros_capture.sdc \
+    fifer_ros_spares.txt
 
 # The views of an earlier run are removed first, so that a session that wrote nothing cannot pass on a stale file.
 views: eco
@@ -206,6 +218,7 @@ views: eco
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_shift_fast VIEW=timing VIEW_MODE=shift CORNERS=fast
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_capture_slow VIEW=timing VIEW_MODE=capture CORNERS=slow
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_capture_fast VIEW=timing VIEW_MODE=capture CORNERS=fast
+	$(MAKE) --no-print-directory spares SPARES_LIST=$(VIEWS)/fifer_ros_spares.txt
 	for view in $(VIEW_FILES); do \
 	    test -s $(VIEWS)/$$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
