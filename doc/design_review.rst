@@ -425,10 +425,10 @@ unclocked.
        change request's ECO fails the project checks, and the free cells
        of a used cluster drop out of the coverage.
      - moderate
-     - An input taken off its own tie counts as used, not broken. The check
-       fails only on a spare that was moved, resized, removed or joined to
-       another cluster's tie, and coverage counts every cluster that still
-       holds free cells.
+     - Open until the first ECO that uses spares. That ECO lists the spares
+       it uses, the check holds every other spare to its inserted state and
+       accepts a listed spare off its tie, and coverage counts the clusters
+       that still hold free cells.
      - ``make spares`` on a trial ECO database, seen to pass with a used
        spare and to fail with a moved one
    * - SP-3
@@ -454,16 +454,17 @@ unclocked.
        logic net. Disconnecting a load on a routed database leaves the
        net's wire as it was (28.4 um before and after on ``_000035_``).
      - moderate
-     - Every tie net that loses a load counts as changed, so its wire is
-       destroyed and routed again to the loads it keeps.
+     - The ECO stage already counts a net as changed when its pins differ
+       from the routed database's, so a tie net that loses a load is routed
+       again to the loads it keeps. A trial ECO must show it.
      - A trial ECO with DRC and LVS
    * - SP-5
      - The ECO cannot reconnect a spare. ``dont_touch`` on the cells and tie
        nets stops it with ODB-0369 and ODB-0370 (cell) and ODB-0372 (tie
        net, also for the free register's pins).
      - minor
-     - The ECO clears ``dont_touch`` on exactly the spares it uses and the
-       tie nets they leave, and sets it again before its own repair runs.
+     - Open until the first ECO that uses spares. It clears ``dont_touch`` on
+       exactly the spares it uses and the tie nets they leave.
      - A trial ECO
    * - SP-6
      - Every constant in a cluster is low. An AND of fewer than six inputs,
@@ -480,5 +481,6 @@ unclocked.
        clock-gate coverage and the used gates' switching power drops out of
        the standard-cell power.
      - minor
-     - Only spares that the spare cell list marks free are left out.
+     - Open until the first ECO that uses spares. Only spares that the spare
+       cell list marks free are then left out.
      - ``make power`` and ``make clock-gates`` on a trial ECO database
