@@ -93,6 +93,7 @@ proc worst_slack_corner_pin {pin corner min_max} {
 }
 
 source $::env(PROJECT_ROOT)/flow/clock_connectivity.tcl
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl
 
 proc net_pins {net} {
     set pins {}
@@ -272,35 +273,26 @@ utl::info FLW 975 "Removed the wires of $touched changed nets."
 global_route -end_incremental
 
 # Detailed routing of the changed nets
-# The router reads the clock nets' old wires back against their non-default spacing and marks about 1,800 spots
-# on Metal1 and Metal2 that its own route had left clean and that sign-off's DRC passes; from its fourth pass it
-# would reroute the clock trees around them. The rules are taken off for the route and put back after it.
-# With nothing changed the route is skipped. The router writes every wire again, and it drops the far end of a
-# segment that ends with the rule's wire extension but does not start with it. On release 1.1's first run that
-# cut 28 clock nets and took the clk port off its wire (STA-1670), so the clock wires are checked after the route.
+# The detailed router writes every wire of the block again, and it drops the far end of a segment that ends with
+# the rule's wire extension but does not start with it. On release 1.1's first run that cut 28 clock nets and took
+# the clk port off its wire (STA-1670). The changed nets, and the new ones that have no wire yet, are therefore
+# routed in a scratch session that holds every other net as special wiring, and only their wires are written
+# back. The other nets' wires must then equal a copy taken before the route, and the clock wires are still
+# checked after it. With nothing changed the route is skipped.
 if {$touched > 0} {
-    set clock_rules [dict create]
+    set route_dir $::env(OBJECTS_DIR)/eco_route
+    set route_nets {}
     foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-            dict set clock_rules $net $rule
-            $net setNonDefaultRule NULL
+        if {![$net isSpecial] && [$net getWire] eq "NULL" \
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend route_nets [$net getName]
         }
     }
-    set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-    if {[env_var_exists_and_non_empty OR_SEED]} {
-        lappend route_args -or_seed $::env(OR_SEED)
-    }
-    detailed_route {*}$route_args
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < 2} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr antenna_rounds
-    }
-    dict for {net rule} $clock_rules {
-        $net setNonDefaultRule $rule
-    }
+    file mkdir $route_dir
+    write_db $route_dir/before.odb
+    eco_route $route_nets $route_dir
+    eco_route_compare $route_dir/before.odb $route_dir/eco_route_nets.txt $::env(REPORTS_DIR)/6_eco_route_wires.rpt
+    file delete $route_dir/before.odb
 } else {
     utl::info FLW 984 "No net changed, so the routed wires are kept as they are."
 }

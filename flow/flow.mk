@@ -173,8 +173,8 @@ final: route
 
 # Electrical and timing ECO on the routed block, as flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fifer_ros/eco
-ECO_INPUTS = $(FLOW_RESULTS)/final.stamp flow/eco.tcl flow/clock_connectivity.tcl flow/fastroute.tcl \
-    flow/route_layers.tcl flow/config.mk:Routing
+ECO_INPUTS = $(FLOW_RESULTS)/final.stamp flow/eco.tcl flow/clock_connectivity.tcl flow/eco_route.tcl \
+    flow/eco_route.py scripts/wire_compare.py flow/fastroute.tcl flow/route_layers.tcl flow/config.mk:Routing
 # The typical corner is loaded too, since sign-off holds the register clock pins' slew there.
 ECO_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
