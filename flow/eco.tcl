@@ -128,6 +128,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Logic edits
+# ECO_EDITS names a script of connection changes, such as a fix on spare cells, made before the repairs below.
+if {[env_var_exists_and_non_empty ECO_EDITS]} {
+    source $::env(ECO_EDITS)
+}
+
 # Slew and capacitance
 # Fanout is left to the flow: this session counts antenna diodes as loads, which sign-off sets aside, and repair
 # then buffers nets that pass (14 on route-05).

@@ -196,6 +196,20 @@ eco: final
 	done
 	@$(STAMP) record --state $(ECO_RESULTS)/eco.stamp --inputs $(ECO_INPUTS)
 
+# Trial of the ECO route on the final block: spare buffers put into four signal nets, routed as the ECO routes, as
+# flow variant eco_trial. It reads the ECO's result and changes nothing of the release.
+ECO_TRIAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fifer_ros/eco_trial
+
+.PHONY: eco-trial
+eco-trial: eco
+	rm -rf $(ECO_TRIAL_RESULTS)
+	$(ORFS) run FLOW_VARIANT=eco_trial RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE=$(CURDIR)/$(ECO_RESULTS) ECO_EDITS=$(CURDIR)/flow/eco_trial.tcl CORNERS="slow fast typ" \
+	    TYP_LIB_FILES="$(ECO_TYP_LIBS)"
+	test -s $(ECO_TRIAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco_trial do-6_report do-gds
+	cp $(ECO_TRIAL_RESULTS)/6_1_fill.sdc $(ECO_TRIAL_RESULTS)/6_final.sdc
+
 # Hand-off views of the ECO's result
 # Each timing view is written in a session with only its own corner loaded. The functional session of each corner
 # extracts the parasitics, and the test modes' sessions of that corner read them back.
