@@ -53,6 +53,7 @@ ORFS += PRE_CTS_TCL=$(CURDIR)/flow/clock_spine.tcl POST_CTS_TCL=$(CURDIR)/flow/c
 else ifneq ($(CLOCK_TREE),tool)
 $(error CLOCK_TREE is spine or tool, not $(CLOCK_TREE))
 endif
+
 # Spares
 # SPARES=0 builds the layout without spare cells, as releases 1.0 to 1.2 were built. The choice is written to a
 # file, so that the placement stage sees it among its inputs.
