@@ -3,7 +3,7 @@
 # slack is moved from its net onto the buffer's output, and the buffer's input joins that net. Each edit changes
 # three nets (the signal net, the new net and the tie net that the buffer leaves), and the function stays the same.
 set trial_clusters [eco_setting ECO_TRIAL_CLUSTERS "spare_x02_y2 spare_x07_y1 spare_x12_y3 spare_x17_y2"]
-set trial_reach [ord::microns_to_dbu 60]
+set trial_reach [ord::microns_to_dbu 100]
 set trial_slack 1.0
 
 foreach cluster $trial_clusters {
@@ -23,14 +23,17 @@ foreach cluster $trial_clusters {
         if {$distance >= $best_distance} continue
         set pin [$inst findITerm D]
         set net [$pin getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] < 3} continue
-        set slack [worst_slack_corner_pin [$inst getName]/D slow max]
-        if {$slack eq "" || $slack < $trial_slack} continue
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set sta_pin [get_pins -quiet [$inst getName]/D]
+        if {$sta_pin eq ""} continue
+        # Path slack is in seconds
+        set slack [worst_slack_corner_pin $sta_pin slow max]
+        if {$slack eq "" || $slack * 1e9 < $trial_slack} continue
         set best $pin
         set best_distance $distance
     }
     if {$best eq ""} {
-        utl::error FLW 969 "No flop data pin with $trial_slack ns of setup slack within 60 um of ${cluster}_buf."
+        utl::error FLW 969 "No flop data pin with $trial_slack ns of setup slack within 100 um of ${cluster}_buf."
     }
 
     # The buffer leaves its tie and takes the load
