@@ -242,3 +242,39 @@ Runs
      - 0
      - 0 (router); DRC and LVS pass; SIGNOFF PASS
      - 53.5% at the placement input, 60.0% routed
+   * - `scan-en-01 <scan_en_01.rst>`_
+     - release-1.2's final database, 4 threads
+     - sign-off timing of the three modes with ``scan_en``'s capture window at 5 to 16 ns and its hold at the ``ring_clk`` scan enables; the old window fails it
+     - +0.175 (sign-off, ``func``); ``capture`` +0.344 fast
+     - 0 (sign-off)
+     - +0.072 (sign-off); ``ring_clk`` SE hold +1.445 fast
+     - not run
+     - not run
+     - unchanged
+   * - `eco-02 <eco_02.rst>`_
+     - a copy of release-1.2's final database, 4 threads
+     - ECO with 16 swapped nets routed in a scratch session, every other wire held
+     - +0.175 (ECO session)
+     - 0 (ECO session)
+     - +0.077 (fast, ECO session)
+     - not run
+     - 0 (scratch router); sign-off routing and antenna pass
+     - unchanged
+   * - `spares-01 <spares_01.rst>`_
+     - placed and final databases with spares
+     - ``make spares``: 95 clusters complete, 185.1 um reach; fails on a removed cluster and on a spare input wired to a signal
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 53.5% at the placement input without spares
+   * - `eco-03 <eco_03.rst>`_
+     - 88735ac, ``make eco-trial`` on a final database equal to release-1.3's (DEF digest 6ef471f7), 8 threads
+     - four spare buffers put into four signal nets, 12 nets routed in a scratch session, every other wire held; sign-off routing, antenna, DRC, LVS and equivalence
+     - +0.148 (ECO session)
+     - 0 (ECO session)
+     - +0.074 (fast, ECO session)
+     - not run
+     - 0 (scratch router); DRC and LVS pass
+     - unchanged
