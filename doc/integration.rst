@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |run| replace:: release-1.2
+.. |run| replace:: release-1.3
 
 Fifer-ROS is delivered as one hard block, ``fifer_ros``, for the slot between
 the corner-turn front end (north) and the moment estimator (south) of the
@@ -11,7 +11,10 @@ Fifer-ROS interface, and the floorplan and clocking in Fifer-ROS
 specification (Floorplan, Clocking and reset).
 
 Every figure on this page comes from run |run| unless its row or sentence
-names another. The run is named once, at the top of the page source, so a
+names another. Release 1.3 adds the spare cells to release 1.2's flow, so its
+layout differs from release 1.2's. The insertion table under Clocks and the
+two port timing tables were not renewed from release-1.3 and keep the run
+that they name. The run is named once, at the top of the page source, so a
 later run replaces it in one place.
 
 Views
@@ -140,7 +143,7 @@ both nets.
 
 The block's share of the chip's static IR-drop budget is 3% of the supply per
 rail (36 mV at 1.2 V). Sign-off of |run| measured a worst static drop of
-0.090% on VDD (1.07 mV) and 0.087% on VSS (1.04 mV) at 118.1 mW, with every
+0.095% (1.14 mV) on the worse rail at 118.3 mW, with every
 TopMetal1 strap held at the ideal supply. The chip grid must therefore
 deliver the supply to the straps within its own share of the budget, and the
 block leaves it almost all of the 3%.
@@ -156,7 +159,7 @@ spreads from there on a spine to sixteen taps and gate feeds (Fifer-ROS
 specification, Clock structure). The timing views give the insertion delay
 from the pin to the registers as their clock tree path:
 
-.. list-table:: Insertion delay at the pins (ns)
+.. list-table:: Insertion delay at the pins (ns), release-1.2
    :header-rows: 1
 
    * - Clock
@@ -174,9 +177,9 @@ from the pin to the registers as their clock tree path:
 
 The plan's targets of 2.5 ns of insertion and 200 ps of skew at the slow
 corner are not met. ``make clock-report`` on the final database with
-sign-off's slow parasitics gives 2.80 ns and 0.230 ns (the estimate after the
-tree gives 3.29 ns and 0.203 ns), against 2.93 ns and 0.63 ns for release
-1.0's tree. The early and late registers differ by the balance cells, whose
+sign-off's slow parasitics gives 2.795 ns and 0.213 ns (the estimate after the
+tree gives 3.27 ns and 0.200 ns), against 2.80 ns and 0.230 ns for release 1.2
+and 2.93 ns and 0.63 ns for release 1.0's tree. The early and late registers differ by the balance cells, whose
 amounts were set on the placement estimate (route-08 record).
 
 Time the block with propagated clocks. The output arcs of the views include
@@ -218,10 +221,15 @@ of the insertion table):
      - 7.5 ns to the synchronizer, no hold check
 
 The two port tables below are release-1.0's read-back of the functional
-views and were not renewed from release-1.1's or release-1.2's, which passed
-their read-backs in every mode. Release 1.2's capture views give ``scan_en``
-3.088 ns of setup and 0.427 ns of hold against ``clk`` at the slow corner, and
-0.924 and 0.379 ns at the fast one. The read-back gives the
+views and were not renewed from later releases, which passed their
+read-backs in every mode. Release 1.3's capture views give ``scan_en`` 2.945
+ns of setup and 0.383 ns of hold against ``clk`` at the slow corner, and 0.877
+and 0.350 ns at the fast one. Against ``ring_clk`` they give 3.659 ns of setup
+and -1.774 ns of hold at the slow corner (1.264 and -0.528 ns fast). The
+read-back sets the ``ring_clk`` hold beside sign-off's figure from its port
+slack, 8.385 ns, which counts from the capture edge at 30 ns rather than from
+the last shift edge. That difference is printed and not judged, and the
+views' arcs were not compared with the capture constraints' minimum delay. The read-back gives the
 timing that the chip sees at the pins. The setup and
 hold are the check arcs of each input against the clock at the block's clock
 pin, and the clock-to-output is taken at a load of 10 fF. Each cell holds the
@@ -500,25 +508,25 @@ power to 40% of full load. All figures are in mW.
      - Total, slow
      - Clock network, slow
    * - Sustained (128 cycles)
-     - 134.87 (113.1%)
-     - 42.81
-     - 111.51 (113.2%)
-     - 34.05
+     - 135.26 (113.1%)
+     - 43.15
+     - 111.83 (113.2%)
+     - 34.31
    * - Full (162 cycles)
-     - 119.24 (100%)
-     - 39.47
-     - 98.50 (100%)
-     - 31.39
+     - 119.54 (100%)
+     - 39.73
+     - 98.75 (100%)
+     - 31.60
    * - Quarter (648 cycles)
-     - 42.28 (35.5%)
-     - 17.55
-     - 34.74 (35.3%)
-     - 14.00
+     - 42.35 (35.4%)
+     - 17.61
+     - 34.80 (35.2%)
+     - 14.05
    * - Idle
-     - 10.36 (8.7%)
-     - 7.38
-     - 8.37 (8.5%)
-     - 5.93
+     - 10.27 (8.6%)
+     - 7.30
+     - 8.31 (8.4%)
+     - 5.87
 
 Release 1.0's tree drew 136.74 mW at full load at the typical corner, 56.23 mW
 of it in the clock tree. The route-08 record splits both clock networks by
@@ -526,7 +534,9 @@ level (trunk and spine, taps and feeds, tree and leaves, balance, gates).
 
 The clock tree is the buffers, inverters and clock gates of both trees with
 their nets. The flops' own clock pins count with the flops. The quarter load
-is 4.5 points under its limit at both corners.
+is 4.6 points under its limit at both corners. The 1,520 spare cells are
+listed apart and draw 0.44 uW at the typical corner and 1.34 uW at the slow
+one, nearly all of it leakage.
 
 .. list-table:: SRAM power, estimates
    :header-rows: 1

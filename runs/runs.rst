@@ -278,3 +278,12 @@ Runs
      - not run
      - 0 (scratch router); DRC and LVS pass
      - unchanged
+   * - `release-1.3 <release_1_3.rst>`_
+     - 873e034; ``--release`` at b351363 after ``--record``
+     - new clone, spare cells, ECO, views, full sign-off in three modes, ``--release``
+     - +0.148 (sign-off); ``capture`` +0.304 fast
+     - 0 (sign-off)
+     - +0.074 (sign-off, every mode)
+     - 0
+     - 0 (router); DRC and LVS pass; SIGNOFF PASS
+     - 53.5% at the placement input without spares, 60.6% routed with them
