@@ -147,8 +147,9 @@ Second review
        turns a weak trip-2 echo into zero.
      - moderate
      - The specification fixes the binary points and each field's shift, so
-       both trips come out in input units squared over 16 with a scale
-       factor of 1.
+       both trips come out in input units squared over 16. Through the notch
+       a narrow trip-2 echo reads 1/4 (three-quarter notch) or 1/2 (half
+       notch) of the R(0) that it gives in trip 1.
      - ``weak`` vectors in the ``workload`` run, and the model's own tests
    * - SR-4
      - A ring reset alone leaves the main domain with stale settings, and a

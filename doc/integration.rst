@@ -364,9 +364,9 @@ run during a reset.
 
 The chip may reset either domain alone, in any order. At power-up we
 recommend that both resets are asserted with both clocks running and that
-``ring_rst_n`` is released first. The node then takes words from the third
-``ring_clk`` cycle after the release, and the host leaves at least one cycle
-with ``ring_in_valid`` low before its first transaction. If the registers
+``ring_rst_n`` is released first. The node's first word after the release
+is as the interface page, Register ring, gives it, and the host leaves at
+least one cycle with ``ring_in_valid`` low before its first transaction. If the registers
 are written before ``rst_n`` is released, the first dwell runs on the
 programmed settings. Otherwise it runs on the reset values (``ENABLE`` set,
 notch width 3). After ``rst_n`` is released ``smp_ready`` stays low until the

@@ -159,7 +159,10 @@ dwell's samples are released when its transform has read the last of them.
 
 * while ``rst_n`` is asserted, and after its release until the first copy of
   the settings has reached the main domain,
-* while the ``ENABLE`` bit of ``CONTROL`` is clear in the main domain's copy,
+* while the ``ENABLE`` bit of ``CONTROL`` is clear in the main domain's copy.
+  ``ENABLE`` stops only the sample port. Complete dwells are still processed
+  and returned, and an open dwell continues with the next sample accepted
+  after ``ENABLE`` is set again,
 * while the buffer is full.
 
 Result port
@@ -271,9 +274,9 @@ the new value. Back-to-back transactions need no gap, and a read reply
 never collides with a word passing to another block. The data word of a read
 request is replaced whatever it holds.
 
-The node takes words again from the third ``ring_clk`` cycle after
-``ring_rst_n`` is released, because the reset passes through a two-stage
-synchronizer. A reset that cuts a transaction can leave its data word to be
+The first word that the node takes is the one sampled on the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` is released, because the reset
+passes through a two-stage synchronizer. A reset that cuts a transaction can leave its data word to be
 read as a header, so the host must leave at least one cycle with
 ``ring_in_valid`` low after a ring reset before the next transaction.
 
@@ -335,7 +338,7 @@ Registers
 
 Writes to read-only or unused addresses are ignored, and reads of unused
 addresses return zero. The counters are cleared by ``rst_n``, and their ring
-copies are refreshed continuously, so a read shows a value at most about eight
+copies are refreshed continuously, so a read shows a value at most 12
 ``ring_clk`` cycles old. ``ring_rst_n`` clears the ring copies until the next
 refresh. ``CENSORED`` counts a dwell when its fourth beat is transferred.
 
@@ -354,7 +357,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously to its own
-clock. Both clocks must run during a reset.
+clock. Both clocks must run during a reset. Outside a reset either clock may
+stop while the other runs. The running domain works on the last copy that it
+received, and the copies resume when the clock returns.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +395,11 @@ rest of that dwell as short.
 
 After ``ring_rst_n`` is released the ring domain starts a copy of its reset
 values into the main domain. Until it arrives, dwells use the settings copied
-before the reset. A copy that was under way when the ring reset was asserted is
-discarded by the main domain, so the main domain never holds a mixture of two
-sets. During a ring reset ``ring_out_valid`` is low and words on the ring are
+before the reset. A copy is discarded if ``ring_rst_n`` is asserted before the
+main domain commits it, about five ``ring_clk`` cycles after the write's data
+word and before ``STATUS`` shows the copy finished. A committed copy stays in
+use until the reset values arrive. The main domain never holds a mixture of
+two sets. During a ring reset ``ring_out_valid`` is low and words on the ring are
 lost, and the node neither answers nor forwards them.
 
 No port accepts a transfer while the logic behind it is in reset:
