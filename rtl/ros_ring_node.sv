@@ -17,6 +17,7 @@ module ros_ring_node #(
   input  logic [15:0] reg_read_data
 );
 
+  localparam logic [1:0] OP_SINGLE = 2'b00;
   localparam logic [1:0] OP_WRITE = 2'b01;
   localparam logic [1:0] OP_READ = 2'b10;
 
@@ -44,7 +45,8 @@ module ros_ring_node #(
       reg_write <= 1'b0;
       reg_address <= 8'd0;
     end else begin
-      expect_data <= header_in;
+      // A single word (operation 00) has no data word after it.
+      expect_data <= header_in & (ring_in_data[15:14] != OP_SINGLE);
       read_hit <= read_request;
       write_hit <= write_request;
       reg_write <= write_hit & ring_in_valid;

@@ -125,8 +125,10 @@ module ros_settings_sync (
     end
   end
 
-  assign status_main_ready = main_ready_seen & ~copy_wanted & ~copy_start & ~copy_request;
-  assign status_copy_pending = write_waiting | write_in_copy;
+  // A write counts from the cycle in which its register holds the new value,
+  // which is the cycle in which settings_changed is high.
+  assign status_main_ready = main_ready_seen & ~settings_changed & ~copy_wanted & ~copy_start & ~copy_request;
+  assign status_copy_pending = settings_changed | write_waiting | write_in_copy;
 
   // Settings snapshot, still while copy_request is high
   logic snapshot_clock;
@@ -294,13 +296,16 @@ module ros_settings_sync (
   end
 
   // Ring side of the counter copy
+  // status_acknowledge leaves reset set, so the main side drops a request
+  // that a ring reset cut off and loads a new snapshot before the next
+  // capture; no snapshot taken before the ring reset is handed over.
   logic status_capture;
   logic status_clock;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_capture <= 1'b0;
-      status_acknowledge <= 1'b0;
+      status_acknowledge <= 1'b1;
     end else begin
       status_capture <= status_request_seen & ~status_acknowledge & ~status_capture;
       if (status_capture) begin

@@ -38,6 +38,11 @@ module fifer_ros_tb;
   localparam int READY_QUIET_CYCLES = 4;
   localparam int RING_SETTLE_CYCLES = 3;
   localparam int COUNTER_REFRESH_CYCLES = 400;
+  // A counter read shows a count at most 12 ring_clk cycles old; one more cycle for the two clk cycles between a
+  // result's last beat and its count, and one for the checker, which sees a reply one cycle after its sample.
+  localparam int COUNTER_AGE_LIMIT = 14;
+  localparam int STATUS_READS = 12;
+  localparam int DWELLS_READS = 16;
   localparam int BUFFER_SAMPLES = 512;
   localparam int RESULT_FIFO_DWELLS = 2;
 
@@ -217,6 +222,8 @@ module fifer_ros_tb;
   longint      last_complete_cycle = 0;
   int          model_dropped = 0;
   int          model_dwells = 0;
+  longint      dwells_change_cycle [$];
+  int          dwells_change_value [$];
   int          model_censored = 0;
 
   // Result scoreboard
@@ -259,6 +266,7 @@ module fifer_ros_tb;
   ring_word_t    ring_queue [$];
   int            transaction_state [TRANSACTIONS];
   logic [15:0]   transaction_value [TRANSACTIONS];
+  longint        transaction_cycle [TRANSACTIONS];
   int            next_transaction = 0;
   int            ring_current = -1;
   bit            ring_current_opening = 1'b0;
@@ -613,6 +621,7 @@ module fifer_ros_tb;
     end
     dwell = expected_queue.pop_front();
     model_dwells = (model_dwells + 1) & 16'hFFFF;
+    dwells_changed();
     if (packet_beat[0][42]) begin
       model_censored = (model_censored + 1) & 16'hFFFF;
     end
@@ -869,13 +878,16 @@ module fifer_ros_tb;
     end
     if (choice < 80) begin
       ring_queue.push_back('{1'b1, {op, node, 8'(next_random())}, -1, 1'b1});
-      ring_queue.push_back('{1'b1, data, -1, 1'b0});
+      if (op != OP_NONE) begin
+        ring_queue.push_back('{1'b1, data, -1, 1'b0});
+      end
     end else if (choice < 86) begin
       ring_queue.push_back('{1'b1, {OP_REPLY, NODE, 8'(random_below(8))}, -1, 1'b0});
       ring_queue.push_back('{1'b1, data, -1, 1'b0});
     end else if (choice < 92) begin
+      // two single words, the second one addressed to this node
       ring_queue.push_back('{1'b1, {OP_NONE, 6'(random_below(64)), 8'(next_random())}, -1, 1'b0});
-      ring_queue.push_back('{1'b1, 16'(next_random()) & 16'h00FF, -1, 1'b0});
+      ring_queue.push_back('{1'b1, {OP_NONE, NODE, 8'(next_random())}, -1, 1'b0});
     end else begin
       // a header alone is passed on and otherwise ignored
       ring_queue.push_back('{1'b1, {random_below(2) == 0 ? OP_READ : OP_WRITE, NODE, random_below(2) == 0 ? ADDRESS_CONTROL : ADDRESS_CENSOR}, -1, 1'b0});
@@ -899,6 +911,22 @@ module fifer_ros_tb;
     ring_current_opening = word.opening;
   end
 
+  // The expected DWELLS count against the ring cycle in which it changed
+  function automatic void dwells_changed();
+    dwells_change_cycle.push_back(ring_cycle);
+    dwells_change_value.push_back(model_dwells);
+  endfunction
+
+  function automatic int dwells_at(longint cycle);
+    int value = 0;
+    foreach (dwells_change_cycle[k]) begin
+      if (dwells_change_cycle[k] <= cycle) begin
+        value = dwells_change_value[k];
+      end
+    end
+    return value;
+  endfunction
+
   // Ring checker
   // After a lost host word an empty cycle goes ahead of the next transaction, so the node pairs its words again.
   function automatic void transaction_end(int transaction, int state, logic [15:0] value);
@@ -908,6 +936,7 @@ module fifer_ros_tb;
     if (transaction >= 0 && transaction_state[transaction % TRANSACTIONS] == TRANSACTION_PENDING) begin
       transaction_state[transaction % TRANSACTIONS] = state;
       transaction_value[transaction % TRANSACTIONS] = value;
+      transaction_cycle[transaction % TRANSACTIONS] = ring_cycle;
     end
   endfunction
 
@@ -988,8 +1017,8 @@ module fifer_ros_tb;
       return;
     end
 
-    // header
-    node_header_valid = 1'b1;
+    // header; a single word (operation 00) has no data word after it
+    node_header_valid = word.data[15:14] != OP_NONE;
     node_header = word.data;
     node_header_transaction = word.transaction;
     if (word.data[15:14] == OP_READ && word.data[13:8] == NODE) begin
@@ -1221,6 +1250,7 @@ module fifer_ros_tb;
     model_dropped = 0;
     model_dwells = 0;
     model_censored = 0;
+    dwells_changed();
     timeline_restart(ring_registers);
   endtask
 
@@ -1645,6 +1675,10 @@ module fifer_ros_tb;
     expect_register(ADDRESS_HALF, 16'h8001, "write and read back");
     wait_settled();
 
+    // single words, and STATUS right behind a write
+    single_word_framing();
+    status_behind_write();
+
     // back-to-back transactions, with words for other nodes between them
     back_to_back();
   endtask
@@ -1696,6 +1730,112 @@ module fifer_ros_tb;
         fail($sformatf("back-to-back transaction %0d returned %04h, expected %04h", t, transaction_value[ids[t] % TRANSACTIONS], expected[t]));
       end
     end
+  endtask
+
+  // Queues a transaction to this node, header and data word, behind the words already queued.
+  function automatic int queue_transaction(logic [1:0] op, logic [7:0] address, logic [15:0] data);
+    int id;
+    id = next_transaction;
+    next_transaction++;
+    transaction_state[id % TRANSACTIONS] = TRANSACTION_PENDING;
+    ring_queue.push_back('{1'b1, {op, NODE, address}, id, 1'b1});
+    ring_queue.push_back('{1'b1, data, id, 1'b0});
+    return id;
+  endfunction
+
+  task automatic wait_transaction(input int id, input int limit);
+    int waited = 0;
+    while (transaction_state[id % TRANSACTIONS] == TRANSACTION_PENDING && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic bit transaction_done(int id, string what);
+    if (transaction_state[id % TRANSACTIONS] != TRANSACTION_DONE) begin
+      fail($sformatf("%s did not complete", what));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A single word (operation 00) has no data word, so the word after it is a header. One or two single words go
+  // straight ahead of a read of CENSOR_THRESHOLD and of a write to HALF_THRESHOLD whose data word looks like a
+  // write header, with a single word right behind it.
+  task automatic single_word_framing();
+    logic [15:0] singles [4];
+    logic [15:0] half;
+    logic [15:0] value;
+    int          read_id;
+    int          write_id;
+    singles = '{16'h0000, {OP_NONE, NODE, ADDRESS_CENSOR}, 16'h3FFF, {OP_NONE, NODE, ADDRESS_CONTROL}};
+    for (int k = 0; k < 4; k++) begin
+      half = {OP_WRITE, NODE, 8'(k + 1)};
+      timeline_append('{ring_registers.control, ring_registers.censor, half});
+      align();
+      @(negedge ring_clk);
+      for (int s = 0; s <= k % 2; s++) begin
+        ring_queue.push_back('{1'b1, singles[k], -1, 1'b0});
+      end
+      read_id = queue_transaction(OP_READ, ADDRESS_CENSOR, 16'h0000);
+      for (int s = 0; s <= k % 2; s++) begin
+        ring_queue.push_back('{1'b1, singles[k], -1, 1'b0});
+      end
+      write_id = queue_transaction(OP_WRITE, ADDRESS_HALF, half);
+      ring_queue.push_back('{1'b1, singles[k], -1, 1'b0});
+      wait_transaction(write_id, 40);
+      if (transaction_done(read_id, $sformatf("a read behind single word %04h", singles[k]))) begin
+        value = transaction_value[read_id % TRANSACTIONS];
+        if (value !== ring_registers.censor) begin
+          fail($sformatf("a read of CENSOR_THRESHOLD behind single word %04h returned %04h, expected %04h",
+                         singles[k], value, ring_registers.censor));
+        end
+      end
+      void'(transaction_done(write_id, $sformatf("a write behind single word %04h", singles[k])));
+      expect_register(ADDRESS_HALF, half, "a write behind a single word");
+      expect_register(ADDRESS_CONTROL, ring_registers.control, "a write with a single word behind it");
+      wait_settled();
+    end
+  endtask
+
+  // STATUS read right behind a write to each settings register, and then back to back: the first read shows the
+  // copy pending (0002), and once a read shows it settled (0001) no later read shows it pending.
+  task automatic status_behind_write();
+    logic [7:0]  addresses [3];
+    logic [15:0] written;
+    logic [15:0] value;
+    int          write_id;
+    int          ids [STATUS_READS];
+    bit          settled;
+    addresses = '{ADDRESS_CONTROL, ADDRESS_CENSOR, ADDRESS_HALF};
+    for (int a = 0; a < 3; a++) begin
+      void'(register_value(addresses[a], written));
+      wait_settled();
+      align();
+      @(negedge ring_clk);
+      write_id = queue_transaction(OP_WRITE, addresses[a], written);
+      for (int r = 0; r < STATUS_READS; r++) begin
+        ids[r] = queue_transaction(OP_READ, ADDRESS_STATUS, 16'h0000);
+      end
+      wait_transaction(ids[STATUS_READS - 1], 80);
+      void'(transaction_done(write_id, $sformatf("a write to register %02h", addresses[a])));
+      settled = 1'b0;
+      for (int r = 0; r < STATUS_READS; r++) begin
+        if (!transaction_done(ids[r], "a STATUS read behind a write")) begin
+          break;
+        end
+        value = transaction_value[ids[r] % TRANSACTIONS];
+        if (r == 0 && value !== 16'h0002) begin
+          fail($sformatf("STATUS reads %04h right behind a write to register %02h, expected 0002", value, addresses[a]));
+        end else if (value === STATUS_SETTLED) begin
+          settled = 1'b1;
+        end else if (value !== 16'h0002 || settled) begin
+          fail($sformatf("STATUS read %0d behind a write to register %02h reads %04h%s", r, addresses[a], value,
+                         settled ? " after it read settled" : ""));
+        end
+      end
+    end
+    wait_settled();
   endtask
 
   task automatic run_ring();
@@ -1932,7 +2072,65 @@ module fifer_ros_tb;
     check_counters("rst_n in test mode");
   endtask
 
+  // A ring reset of the given length while dwells finish, one idle ring cycle after it, and then DWELLS read back to
+  // back: a read shows 0 until the first refresh and from then on a count at most COUNTER_AGE_LIMIT ring cycles old.
+  // Returns the oldest count seen, in ring cycles.
+  task automatic counter_age_after_reset(input int reset_cycles, output int oldest);
+    longint reset_from;
+    longint read_cycle;
+    int     dwells_before;
+    int     ids [DWELLS_READS];
+    int     value;
+    int     age;
+    bit     refreshed;
+    oldest = 0;
+    dwells_before = model_dwells;
+    reset_from = ring_cycle;
+    ring_reset_pulse(reset_cycles);
+    if (reset_cycles > 2 * source_period * clk_period_ns / ring_period_ns && model_dwells == dwells_before) begin
+      fail($sformatf("no dwell finished during a ring reset of %0d cycles, so the counter age after it is not tested", reset_cycles));
+    end
+    @(negedge ring_clk);
+    for (int r = 0; r < DWELLS_READS; r++) begin
+      ids[r] = queue_transaction(OP_READ, ADDRESS_DWELLS, 16'h0000);
+    end
+    wait_transaction(ids[DWELLS_READS - 1], 3 * DWELLS_READS + 20);
+    refreshed = 1'b0;
+    for (int r = 0; r < DWELLS_READS; r++) begin
+      if (transaction_state[ids[r] % TRANSACTIONS] == TRANSACTION_LOST) begin
+        continue;
+      end
+      if (!transaction_done(ids[r], "a DWELLS read after a ring reset")) begin
+        break;
+      end
+      value = int'(transaction_value[ids[r] % TRANSACTIONS]);
+      read_cycle = transaction_cycle[ids[r] % TRANSACTIONS];
+      if (value == 0 && !refreshed) begin
+        continue;
+      end
+      refreshed = 1'b1;
+      age = 0;
+      while (age <= read_cycle - reset_from && dwells_at(read_cycle - age) != value) begin
+        age++;
+      end
+      if (value > dwells_at(read_cycle) || age > COUNTER_AGE_LIMIT) begin
+        fail($sformatf("DWELLS reads %0d after a ring reset of %0d cycles, a count %0s (now %0d)", value, reset_cycles,
+                       age > read_cycle - reset_from ? "from before the reset" : $sformatf("%0d ring cycles old", age),
+                       dwells_at(read_cycle)));
+      end
+      if (age > oldest) begin
+        oldest = age;
+      end
+    end
+    if (!refreshed) begin
+      fail($sformatf("DWELLS was not refreshed within %0d ring cycles of a ring reset", 2 * DWELLS_READS));
+    end
+  endtask
+
   task automatic run_reset_ring();
+    int        counter_lengths [3];
+    int        counter_age;
+    int        counter_oldest;
     int        slot;
     settings_t programmed;
     bit        defaults_known;
@@ -1968,6 +2166,26 @@ module fifer_ros_tb;
       wait_settled();
       release_hold();
     end
+
+    // counter age after ring resets of 181 cycles, of four and of 100 to 300, with dwells finishing during them
+    ring_noise = 1'b0;
+    counter_lengths = '{181, RING_RESET_CYCLES, 100 + random_below(201)};
+    counter_oldest = 0;
+    for (int r = 0; r < 3; r++) begin
+      wait_ring_cycles(5 + random_below(20));
+      counter_age_after_reset(counter_lengths[r], counter_age);
+      counter_oldest = counter_age > counter_oldest ? counter_age : counter_oldest;
+      wait_settled();
+      if (settings_differences(programmed, ring_registers) > 1 && defaults_known) begin
+        hold_next_dwell();
+        wait_cycles(200);
+      end
+      write_settings(programmed);
+      wait_settled();
+      release_hold();
+    end
+    note($sformatf("counter reads after a ring reset: at most %0d ring cycles old", counter_oldest));
+    ring_noise = 1'b1;
 
     // a second reset swept over the copy that the first one started
     for (int k = 0; k < 27; k++) begin
