@@ -10,7 +10,12 @@ area).
 RTL freeze
 ----------
 
-The RTL is frozen at 7795278. Its synthesis at the slow corner gives 76,096
+Releases 1.0 to 1.3 are built from the RTL frozen at 7795278. Release 1.4
+changes the register ring node and the settings copy at e2acdd6, for three
+faults at the register ring, each shown by a bench test that fails on the
+RTL of 7795278 (ring-01 record).
+
+The synthesis of 7795278 at the slow corner gives 76,096
 standard cells of 1,211,982 um2, not counting the buffers that ABC leaves and
 the floorplan removes, and six SRAM macros of 300,934 um2. Up to route-05 the
 die was sized from these figures (3,486.4 x 871.6 um). From route-06 on,
@@ -287,3 +292,12 @@ Runs
      - 0
      - 0 (router); DRC and LVS pass; SIGNOFF PASS
      - 53.5% at the placement input without spares, 60.6% routed with them
+   * - `ring-01 <ring_01.rst>`_
+     - e2acdd6, bench on the mended RTL and on copies with the faults put back
+     - the three register ring tests fail on release 1.3's RTL, each fault alone fails its own test, and the mended RTL passes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
