@@ -86,7 +86,9 @@ Runs
 
 Each test was run on the mended RTL and on RTL with the faults put back
 from 3934dd8 (release 1.3's sources): all three together, and each alone
-with the other two mended, with the bench of e2acdd6. The bench was built with the flags of
+with the other two mended. The fault 3 row and the mended row ran the bench
+of e2acdd6; the other rows ran it before the wording of its counter age
+message was settled, with the same checks. The bench was built with the flags of
 ``tb/bench.mk`` on each RTL copy and run as ``make bench`` runs it
 (``+test=ring`` and ``+test=reset_ring +seed=1``, ``+verilator+seed+1``,
 ``+period_ns=7.5``).
