@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |run| replace:: release-1.3
+.. |run| replace:: release-1.4
 
 Fifer-ROS is delivered as one hard block, ``fifer_ros``, for the slot between
 the corner-turn front end (north) and the moment estimator (south) of the
@@ -11,10 +11,10 @@ Fifer-ROS interface, and the floorplan and clocking in Fifer-ROS
 specification (Floorplan, Clocking and reset).
 
 Every figure on this page comes from run |run| unless its row or sentence
-names another. Release 1.3 adds the spare cells to release 1.2's flow, so its
-layout differs from release 1.2's. The insertion table under Clocks and the
-two port timing tables were not renewed from release-1.3 and keep the run
-that they name. The run is named once, at the top of the page source, so a
+names another. Release 1.4 lays out the RTL with the register ring mends
+anew, on a die one step larger than release 1.3's, so its pins and figures
+differ from release 1.3's. The two port timing tables were not renewed and
+keep the run that they name. The run is named once, at the top of the page source, so a
 later run replaces it in one place.
 
 Views
@@ -68,7 +68,7 @@ come from it.
 Placement and abutment
 ----------------------
 
-The block is a strip of 3,698.08 x 924.52 um (exactly 4:1), placed unrotated
+The block is a strip of 3,728.32 x 932.08 um (exactly 4:1), placed unrotated
 (R0) with its long edges north and south. The samples enter at the west end
 of the north edge and the results leave at the east end of the south edge, so
 both neighbours abut with short wires. The ring enters on the west edge and
@@ -87,39 +87,39 @@ middle of the west edge.
      - ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_tag``, ``smp_ready`` (50)
      - north
      - Metal2
-     - x 187.7 to 234.7
+     - x 189.6 to 236.6
    * - Results
      - ``res_valid``, ``res_last``, ``res_ready``, ``res_data`` (67)
      - south
      - Metal2
-     - x 3,298.1 to 3,361.4
+     - x 3,325.0 to 3,388.3
    * - Clocks and resets
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n`` (4)
      - west
      - Metal3
-     - y 394.4 to 396.9
+     - y 400.3 to 402.8
    * - Scan
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (18)
      - west
      - Metal3
-     - y 397.7 to 412.0
+     - y 403.6 to 417.9
    * - Ring in
      - ``ring_in_valid``, ``ring_in_data`` (17)
      - west
      - Metal3
-     - y 412.9 to 426.3
+     - y 418.7 to 432.2
    * - Ring out
      - ``ring_out_valid``, ``ring_out_data`` (17)
      - east
      - Metal3
-     - y 456.5 to 470.0
+     - y 472.5 to 485.9
 
 Each pin is 0.2 um wide and reaches 0.72 um into the block, at a pitch of
 0.96 um along the north and south edges and 0.84 um along the west and east
 edges. The ports follow the order of the table's second column and bus bits
 run in index order, so for example ``res_valid``, ``res_last`` and
 ``res_ready`` are the three westmost result pins and ``res_data[63]`` is the
-eastmost, at x 3,361.4. The abstract blocks Metal1 to Metal5 and
+eastmost, at x 3,388.3. The abstract blocks Metal1 to Metal5 and
 TopMetal1 over the whole outline, so the chip routes over the block only on
 TopMetal2 and reaches the pins from outside the outline.
 
@@ -133,7 +133,7 @@ Supply
 ------
 
 The supply pins are TopMetal1 straps that run north to south across the full
-height, 2.2 um wide. VDD has 48 straps and VSS 49, each net at a pitch of
+height, 2.2 um wide. VDD and VSS have 49 straps each, each net at a pitch of
 75.6 um, with the two nets alternating 37.8 um apart (the first VSS strap is
 centred at x 33.8 and the first VDD strap at x 71.6). Inside the block,
 Metal5 straps run east to west over the logic and a Metal5 grid at a 10 um
@@ -143,7 +143,7 @@ both nets.
 
 The block's share of the chip's static IR-drop budget is 3% of the supply per
 rail (36 mV at 1.2 V). Sign-off of |run| measured a worst static drop of
-0.095% (1.14 mV) on the worse rail at 118.3 mW, with every
+0.10% (1.24 mV) on the worse rail at 117.3 mW, with every
 TopMetal1 strap held at the ideal supply. The chip grid must therefore
 deliver the supply to the straps within its own share of the budget, and the
 block leaves it almost all of the 3%.
@@ -159,7 +159,7 @@ spreads from there on a spine to sixteen taps and gate feeds (Fifer-ROS
 specification, Clock structure). The timing views give the insertion delay
 from the pin to the registers as their clock tree path:
 
-.. list-table:: Insertion delay at the pins (ns), release-1.2
+.. list-table:: Insertion delay at the pins (ns)
    :header-rows: 1
 
    * - Clock
@@ -167,24 +167,24 @@ from the pin to the registers as their clock tree path:
      - Fast, min to max
      - Sign-off mean arrival, slow and fast
    * - ``clk``
-     - 2.40 to 2.69
-     - 1.04 to 1.18
-     - 2.53, 1.08
+     - 2.41 to 2.69
+     - 1.05 to 1.17
+     - 2.53, 1.09
    * - ``ring_clk``
-     - 0.82 to 0.96
-     - 0.34 to 0.39
-     - 0.90, 0.37
+     - 0.77 to 0.98
+     - 0.31 to 0.40
+     - 0.88, 0.36
 
-The plan's targets of 2.5 ns of insertion and 200 ps of skew at the slow
-corner are not met. ``make clock-report`` on the final database with
-sign-off's slow parasitics gives 2.795 ns and 0.213 ns (the estimate after the
-tree gives 3.27 ns and 0.200 ns), against 2.80 ns and 0.230 ns for release 1.2
-and 2.93 ns and 0.63 ns for release 1.0's tree. The early and late registers differ by the balance cells, whose
+The plan's target of 2.5 ns of insertion at the slow corner is not met, and
+its 200 ps of skew is. ``make clock-report`` on the final database with
+sign-off's slow parasitics gives 2.785 ns and 0.197 ns (the estimate after the
+tree gives 3.27 ns and 0.184 ns), against 2.795 ns and 0.213 ns for release
+1.3 and 2.93 ns and 0.63 ns for release 1.0's tree. The early and late registers differ by the balance cells, whose
 amounts were set on the placement estimate (route-08 record).
 
 Time the block with propagated clocks. The output arcs of the views include
 the insertion delay. With ideal clocks OpenSTA takes the clock tree path off
-the output arcs (1.04 to 2.75 ns at the slow corner) but leaves the input
+the output arcs (0.98 to 2.65 ns at the slow corner) but leaves the input
 checks as they are, which makes the outputs look early by the insertion
 delay.
 
@@ -222,12 +222,12 @@ of the insertion table):
 
 The two port tables below are release-1.0's read-back of the functional
 views and were not renewed from later releases, which passed their
-read-backs in every mode. Release 1.3's capture views give ``scan_en`` 2.945
-ns of setup and 0.383 ns of hold against ``clk`` at the slow corner, and 0.877
-and 0.350 ns at the fast one. Against ``ring_clk`` they give 3.659 ns of setup
-and -1.774 ns of hold at the slow corner (1.264 and -0.528 ns fast). The
+read-backs in every mode. The capture views give ``scan_en`` 3.202 ns of
+setup and 0.633 ns of hold against ``clk`` at the slow corner, and 1.041 and
+0.416 ns at the fast one. Against ``ring_clk`` they give 4.168 ns of setup
+and -2.465 ns of hold at the slow corner (1.385 and -0.745 ns fast). The
 read-back sets the ``ring_clk`` hold beside sign-off's figure from its port
-slack, 8.385 ns, which counts from the capture edge at 30 ns rather than from
+slack, 7.740 ns, which counts from the capture edge at 30 ns rather than from
 the last shift edge. That difference is printed and not judged, and the
 views' arcs were not compared with the capture constraints' minimum delay. The read-back gives the
 timing that the chip sees at the pins. The setup and
@@ -377,7 +377,7 @@ Test
 ----
 
 The block holds eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, of
-1,621 or 1,622 flops each (``make scan-shift``, |run|). All 18 scan pins are
+1,621 to 1,623 flops each (``make scan-shift``, |run|). All 18 scan pins are
 on the west edge. Chain 0 passes through the ``ring_clk`` registers, with a
 lockup latch where it enters them and another where it leaves. A stuck-at
 pattern is loaded by shift, captured in one cycle and unloaded by the next
@@ -388,8 +388,8 @@ from one source with the same number of pulses, and each edge may lie up to
 ``scan_en`` falls after the last shift edge and rises after the capture,
 each time 5 to 16 ns after the mean ``clk`` arrival at the registers. The mean
 arrival is 2.53 ns after the ``clk`` edge at the pin at the slow corner and
-1.08 ns at the fast one, so the window at the pin is 7.53 to 18.53 ns slow and
-6.08 to 17.08 ns fast. In the settle cycle it counts from where the ``clk``
+1.09 ns at the fast one, so the window at the pin is 7.53 to 18.53 ns slow and
+6.09 to 17.09 ns fast. In the settle cycle it counts from where the ``clk``
 edge would be. The window opens late because the ``ring_clk`` edge may come
 5 ns after the ``clk`` edge. A fall that reaches the ``ring_clk`` registers
 before their last shift edge makes chain 0 load their functional inputs
@@ -508,25 +508,25 @@ power to 40% of full load. All figures are in mW.
      - Total, slow
      - Clock network, slow
    * - Sustained (128 cycles)
-     - 135.26 (113.1%)
-     - 43.15
-     - 111.83 (113.2%)
-     - 34.31
+     - 134.00 (113.3%)
+     - 41.05
+     - 110.83 (113.4%)
+     - 32.66
    * - Full (162 cycles)
-     - 119.54 (100%)
-     - 39.73
-     - 98.75 (100%)
-     - 31.60
+     - 118.27 (100%)
+     - 37.78
+     - 97.74 (100%)
+     - 30.06
    * - Quarter (648 cycles)
-     - 42.35 (35.4%)
-     - 17.61
-     - 34.80 (35.2%)
-     - 14.05
+     - 41.74 (35.3%)
+     - 16.81
+     - 34.31 (35.1%)
+     - 13.41
    * - Idle
-     - 10.27 (8.6%)
-     - 7.30
-     - 8.31 (8.4%)
-     - 5.87
+     - 10.02 (8.5%)
+     - 7.05
+     - 8.11 (8.3%)
+     - 5.66
 
 Release 1.0's tree drew 136.74 mW at full load at the typical corner, 56.23 mW
 of it in the clock tree. The route-08 record splits both clock networks by
@@ -534,7 +534,7 @@ level (trunk and spine, taps and feeds, tree and leaves, balance, gates).
 
 The clock tree is the buffers, inverters and clock gates of both trees with
 their nets. The flops' own clock pins count with the flops. The quarter load
-is 4.6 points under its limit at both corners. The 1,520 spare cells are
+is 4.7 points under its limit at the typical corner and 4.9 at the slow one. The 1,520 spare cells are
 listed apart and draw 0.44 uW at the typical corner and 1.34 uW at the slow
 one, nearly all of it leakage.
 

@@ -301,3 +301,12 @@ Runs
      - not run
      - not run
      - not placed
+   * - `release-1.4 <release_1_4.rst>`_
+     - e2acdd6
+     - new clone, register ring mends laid out anew on a die one step larger, ECO, views, full sign-off in three modes, ``--release``
+     - +0.288 (sign-off); ``capture`` +0.390 fast
+     - 0 (sign-off)
+     - +0.084 (sign-off, every mode)
+     - 0
+     - 0 (router); DRC and LVS pass; SIGNOFF PASS
+     - 53.1% at the placement input without spares, 60.0% routed with them

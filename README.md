@@ -7,25 +7,23 @@ back, and returns trip-1 and trip-2 R(0) and R(1) for every dwell. It is one
 hard block, `fifer_ros`, on IHP SG13G2 with a 133 MHz main clock, a 25 MHz
 register ring and six SRAM macros.
 
-![Routed block, release-1.3](runs/pictures/release_1_3.png)
+![Routed block, release-1.4](runs/pictures/release_1_4.png)
 
-This is release 1.3 of the block. It makes the layout ready for logic fixes
-in metal: 95 clusters of spare cells on a grid over the core, each with a
-six-input OR and AND, a mux, an inverter pair, an AOI, an OAI, an XOR, a
-long-wire buffer and a register on tie cells of its own, so that every cell
-lies within 200 um of one (`make spares`, integration notes, Spare cells).
-The ECO stage now routes only the changed nets and holds every other wire
-(eco-02 record), shown on this layout with four spare buffers put into signal
-nets (eco-03 record). The capture mode times the fall of `scan_en` at every
-scan flop of both clocks, with the tester's 5 ns skew (Design review, TR-4).
-The RTL stays frozen at 7795278. Its release run, a `make signoff` from a new
-clone at 873e034 with an empty `build/` and the locked limits beside it
-(release-1.3 record), failed only the record check, because the `scan_en`
-window adds an exception. After `--record` (b351363), `signoff run
-signoff/fifer_ros.toml --release` on the same results printed `SIGNOFF PASS
-fifer_ros: 30 passed` in all three modes. Every target is met but the plan's
-clock insertion and skew (2.795 ns and 0.213 ns against 2.5 ns and 200 ps),
-which the pending list keeps.
+This is release 1.4 of the block. It mends three faults at the register
+ring: a single word (operation 00) no longer makes the node take the next
+word as a data word, `STATUS` shows a settings write pending from the ring
+cycle right behind it, and the first counter refresh after a ring reset no
+longer brings counts from before the reset (Interface, Register ring and
+Registers). Each fault has a bench test that fails on release 1.3's RTL and
+passes on the mended one (ring-01 record). The RTL change (e2acdd6) is laid
+out anew. Its release run, a `make signoff` from a new clone at e2acdd6 with
+an empty `build/` and the locked limits beside it (release-1.4 record),
+printed `SIGNOFF PASS fifer_ros: 30 passed` in all three modes, and `signoff
+run signoff/fifer_ros.toml --release` at the same commit on the same results
+printed it too. Every target is met but the plan's clock insertion (2.785 ns
+against 2.5 ns), which the pending list keeps and whose project check alone
+made `make signoff` end with an error; the skew, 0.197 ns, now meets its
+200 ps.
 
 ## Releases
 
@@ -35,16 +33,21 @@ which the pending list keeps.
 | 1.1 | 0b23193 | clock spine with sized buffers and gate feeds as the default tree, padding behind the clock gates, ECO extraction as sign-off's | `make signoff`: `SIGNOFF PASS fifer_ros: 29 passed`; `--release`: FAIL on record, then `SIGNOFF PASS fifer_ros: 30 passed` after `--record` (41500d7); clock targets open | release-1.1 |
 | 1.2 | bfd36fa | capture mode, `scan_en` timed, shift timed with both clocks, views and read-back per mode, every mode timed at each stage, clock wires checked in the ECO, scan capture test | `make signoff`: `SIGNOFF PASS fifer_ros: 30 passed`; `--release`: `SIGNOFF PASS fifer_ros: 30 passed`; clock targets open | release-1.2, 3 h 36 min on 8 threads |
 | 1.3 | 873e034 | spare cells, spare check and list, `scan_en` capture window timed at both clocks, layout digest | `make signoff`: `SIGNOFF FAIL fifer_ros: 29 passed; failed: record`; `--release` after `--record` (b351363): `SIGNOFF PASS fifer_ros: 30 passed`; clock targets open | release-1.3, 3 h 43 min on 8 threads; layout digest 6ef471f7 |
+| 1.4 | e2acdd6 | register ring: single words, `STATUS` right behind a write, counter refresh after a ring reset; new layout | `make signoff`: `SIGNOFF PASS fifer_ros: 30 passed`; `--release`: `SIGNOFF PASS fifer_ros: 30 passed`; clock insertion open | release-1.4, 3 h 46 min on 8 threads; layout digest ef22d0c8 |
 
-Release 1.0 is still built from this checkout with `CLOCK_TREE=tool` (route-08
-record, tool-11), and release 1.2's layout with `SPARES=0`, which leaves the
-spare cells out (its placed database was checked equal to release 1.2's, the
-later stages were not rebuilt). Each release is also built exactly by `make
-signoff` at its commit in the table.
+Each release is built exactly by `make signoff` at its commit in the table.
+Release 1.4's RTL differs from that of releases 1.0 to 1.3 (7795278) only in
+the register ring node and the settings copy. At this commit `CLOCK_TREE=tool`
+builds release 1.0's clock tree (route-08 record, tool-11) and `SPARES=0`
+leaves the spare cells out as releases 1.0 to 1.2 were built, both on release
+1.4's RTL (with release 1.2's RTL, `SPARES=0` gave a placed database equal to
+release 1.2's; the later stages were not rebuilt). `make eco-trial` and the
+held-wire ECO route were tried on release 1.3's layout (eco-03, at 88735ac)
+and not on release 1.4's.
 
 ## Targets and results
 
-Figures come from release-1.3 unless the last column names another run.
+Figures come from release-1.4 unless the last column names another run.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
@@ -52,29 +55,29 @@ Figures come from release-1.3 unless the last column names another run.
 | Dwell latency (`dwell_latency`) | 1,024 cycles | 750 | bench `single` |
 | Latency at the radar rate | reported | 753 | bench `radar` |
 | Bit-exact with the model | every beat | every beat of 12 runs, RTL and netlists (gatesim) | sign-off |
-| Setup at 133 MHz, every corner | slack >= 0 | +0.148 ns (`func`) | sign-off |
-| Setup in the test modes at 25 MHz, every corner | slack >= 0 | +12.362 ns `shift`, +0.304 ns `capture` | sign-off |
-| Hold, all three modes, every corner | slack >= 0 | +0.074 ns; `scan_en` at the `ring_clk` scan enables against the last shift edge +1.445 ns fast on release 1.2's layout (scan-en-01) | sign-off |
+| Setup at 133 MHz, every corner | slack >= 0 | +0.288 ns (`func`) | sign-off |
+| Setup in the test modes at 25 MHz, every corner | slack >= 0 | +12.312 ns `shift`, +0.390 ns `capture` | sign-off |
+| Hold, all three modes, every corner | slack >= 0 | +0.084 ns; `scan_en` at the `ring_clk` scan enables against the last shift edge +1.445 ns fast on release 1.2's layout (scan-en-01) | sign-off |
 | Slew, capacitance, fanout | Liberty's limits | none over | sign-off |
-| Register clock-pin slew at typical | 150 ps | 88 ps | sign-off |
-| Port registers near the mean clock arrival | 500 ps (`func`), 1.2 ns (test modes) | 0.129 ns at most over the modes; in `capture` every scan flop is a port register of `scan_en` | sign-off |
-| Clock insertion and skew at the slow corner | 2.5 ns, 200 ps | 2.795 ns, 0.213 ns routed (open); 3.27 ns, 0.200 ns estimated after the tree; release 1.2: 2.80 ns, 0.230 ns; release 1.0: 2.93 ns, 0.63 ns routed | `make clock-report` |
-| Static IR drop | 3% per rail | 0.095% on the worse rail (1.14 mV at 118.3 mW) | sign-off |
+| Register clock-pin slew at typical | 150 ps | 94 ps | sign-off |
+| Port registers near the mean clock arrival | 500 ps (`func`), 1.2 ns (test modes) | 0.119 ns at most over the modes; in `capture` every scan flop is a port register of `scan_en` | sign-off |
+| Clock insertion and skew at the slow corner | 2.5 ns, 200 ps | 2.785 ns (open), 0.197 ns routed; 3.27 ns, 0.184 ns estimated after the tree; release 1.3: 2.795 ns, 0.213 ns; release 1.0: 2.93 ns, 0.63 ns routed | `make clock-report` |
+| Static IR drop | 3% per rail | 0.10% on the worse rail (1.24 mV at 117.3 mW) | sign-off |
 | DRC and LVS | no violation | pass | sign-off |
 | Equivalence and RTL against the final netlist | proved | pass | sign-off |
-| Cells | 32,000 planned, corrected to 75,000 | 76,079 logic cells synthesized, 94,918 placed and routed without the 1,520 spare cells (release 1.2: 94,885) | sign-off |
-| Hold buffers after the tree | below release 1.0's 1,899 | 698 | clock tree step |
-| Outline | exactly 4:1, 3.33 to 3.56 mm2 | 3,698.08 x 924.52 um, 3.42 mm2 | sign-off |
-| Starting utilization | 53% | 53.5% at the placement's input without spares (54.2% with them); 60.6% routed with spares (limit 70%) | `make utilization` |
-| Scan | 8 chains within 10% | 8 chains of 1,621 to 1,622 flops; a pattern shifts through each on the final netlist; spare registers outside them | `make scan-shift` |
+| Cells | 32,000 planned, corrected to 75,000 | 77,024 logic cells and flops synthesized without the buffers that the floorplan removes (release 1.3: 76,094 by the same count), 94,464 placed and routed without the 1,520 spare cells (release 1.3: 94,918) | sign-off |
+| Hold buffers after the tree | below release 1.0's 1,899 | 666 | clock tree step |
+| Outline | exactly 4:1, 3.33 to 3.56 mm2 | 3,728.32 x 932.08 um, 3.48 mm2 | sign-off |
+| Starting utilization | 53% | 53.1% at the placement's input without spares (53.7% with them); 60.0% routed with spares (limit 70%) | `make utilization` |
+| Scan | 8 chains within 10% | 8 chains of 1,621 to 1,623 flops; a pattern shifts through each on the final netlist; spare registers outside them | `make scan-shift` |
 | Scan capture | every flop as the RTL computes | 12,972 of 12,972 flops in each of four states, one from the middle of a dwell | `make scan-capture` |
 | Stuck-at fault coverage | not specified | not measured, none claimed | none |
 | Clock-gate coverage | at least 90% of flops | 97.1% | `make clock-gates` |
-| Idle power, typical / slow | at most 15% of full load | 8.6% / 8.4% | `make power` |
-| Quarter-load power, typical / slow | at most 40% of full load | 35.4% / 35.2% | `make power` |
+| Idle power, typical / slow | at most 15% of full load | 8.5% / 8.3% | `make power` |
+| Quarter-load power, typical / slow | at most 40% of full load | 35.3% / 35.1% | `make power` |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | sign-off |
-| Spare cells | every cell within 200 um of a complete cluster, 1% to 2% of the logic area | 95 clusters complete, 185.1 um at most, 20,684 um2 (1.5%) | `make spares` |
+| Spare cells | every cell within 200 um of a complete cluster, 1% to 2% of the logic area | 95 clusters complete, 186.0 um at most, 20,684 um2 (1.5%) | `make spares` |
 
 Standard-cell power from the bench's activity on the final netlist with
 extracted wires (`make power`, mW). SRAM figures are estimates from the fixed
@@ -82,44 +85,40 @@ access energies of their views.
 
 | Load | Corner | Internal | Switching | Leakage | Total | Clock network | SRAMs (estimate) |
 |---|---|---|---|---|---|---|---|
-| Sustained, one dwell per 128 cycles | typical | 94.22 | 41.02 | 0.02 | 135.26 | 43.15 | 11.04 |
-| Full, one per 162 | typical | 84.03 | 35.50 | 0.02 | 119.54 | 39.73 | 7.39 |
-| Quarter, one per 648 | typical | 30.50 | 11.84 | 0.02 | 42.35 | 17.61 | 0.77 |
-| Idle | typical | 7.39 | 2.86 | 0.02 | 10.27 | 7.30 | 0.00 |
-| Sustained | slow | 77.95 | 33.78 | 0.10 | 111.83 | 34.31 | 12.56 |
-| Full | slow | 69.41 | 29.23 | 0.10 | 98.75 | 31.60 | 8.33 |
-| Quarter | slow | 24.92 | 9.78 | 0.10 | 34.80 | 14.05 | 0.82 |
-| Idle | slow | 5.81 | 2.40 | 0.10 | 8.31 | 5.87 | 0.00 |
+| Sustained, one dwell per 128 cycles | typical | 92.89 | 41.09 | 0.02 | 134.00 | 41.05 | 11.04 |
+| Full, one per 162 | typical | 82.77 | 35.48 | 0.02 | 118.27 | 37.78 | 7.39 |
+| Quarter, one per 648 | typical | 29.98 | 11.74 | 0.02 | 41.74 | 16.81 | 0.77 |
+| Idle | typical | 7.22 | 2.78 | 0.02 | 10.02 | 7.05 | 0.00 |
+| Sustained | slow | 76.91 | 33.82 | 0.10 | 110.83 | 32.66 | 12.56 |
+| Full | slow | 68.43 | 29.22 | 0.10 | 97.74 | 30.06 | 8.33 |
+| Quarter | slow | 24.51 | 9.70 | 0.10 | 34.31 | 13.41 | 0.82 |
+| Idle | slow | 5.68 | 2.33 | 0.10 | 8.11 | 5.66 | 0.00 |
 
 The 1,520 spare cells are listed apart and draw 0.44 uW (typical) and
-1.34 uW (slow), nearly all leakage. Release 1.2 drew 119.24 and 98.50 mW at
+1.34 uW (slow), nearly all leakage. Release 1.3 drew 119.54 and 98.75 mW at
 full load. Release 1.0 drew 136.74 mW (typical) and 112.18 mW (slow) at full load, with
 56.23 and 44.46 mW in its clock tree.
 
 ## Closed and open
 
-Closed in 1.3: spare cell clusters in the base layout, inserted after global
-placement, held in place and outside the scan chains and the clock tree, with
-a check on the final database (`make spares`, spares-01 record) and a spare
-cell list among the views; the review of the spare plan (`doc/design_review.rst`,
-SP-1 to SP-7); an ECO route that routes only the changed nets and keeps every
-other wire, the clock rule wires included, with a net-by-net comparison that
-stops the ECO on any other change (eco-02), tried on this layout with four
-spare buffers and passing sign-off's routing, antenna, DRC, LVS and
-equivalence checks on the result (eco-03); the fall of `scan_en` timed at
-every scan flop of both clocks with the tester's skew (TR-4, scan-en-01);
-and a layout digest in the release record.
+Closed in 1.4: the three register ring faults (ring-01 record). A single
+word no longer shifts the node's framing, `STATUS` reads 0x0002 in the ring
+cycle right behind a settings write, and no snapshot taken before a ring
+reset reaches the ring copies of the counters. The bench's ring checker and
+its traffic for other nodes follow the same framing.
 
-Open: the plan's clock targets of 2.5 ns insertion and 200 ps skew, 2.795 ns
-and 0.213 ns routed (`signoff/pending`, route-08 record). The release run's
-ECO changed no net, so it ran the ECO script of 873e034, which would still
-route changed nets with the whole-block router; the held-wire route landed
-after it (a74f356). An ECO that adds cells, such as hold repair, can place a
-cell whose pins lie under held wires, and its route then stops (eco-02). For
-the first ECO that uses spares, `make spares` must accept the spares it
-lists, and a spare register needs a clock leaf chosen with the logic it joins
-(SP-2, SP-3, SP-5, SP-7). Repair does not read the test modes (capture-01
-record). Scan reaches neither the clock gates' enables, the SRAMs nor the
+Open: the plan's clock insertion of 2.5 ns, 2.785 ns routed
+(`signoff/pending`, route-08 record); the skew, 0.197 ns, meets 200 ps on
+this layout. The release run's ECO changed no net, so the held-wire ECO route
+(eco-02) has run on release 1.3's layout only (eco-03). An ECO that adds
+cells, such as hold repair, can place a cell whose pins lie under held wires,
+and its route then stops (eco-02). For the first ECO that uses spares, `make
+spares` must accept the spares it lists, and a spare register needs a clock
+leaf chosen with the logic it joins (SP-2, SP-3, SP-5, SP-7). Repair does not
+read the test modes (capture-01 record). The capture views give `scan_en`
+-2.465 ns of hold against `ring_clk` at the slow corner where sign-off's port
+figure is 7.740 ns; the read-back prints the difference, which was not
+analysed. Scan reaches neither the clock gates' enables, the SRAMs nor the
 reset paths, and no stuck-at fault coverage has been measured.
 
 ## Using the repository
@@ -150,7 +149,7 @@ Other targets:
 | `make layout-digest` | SHA-256 of the final layout's DEF, which holds no time stamp |
 | `make views` | Hand-off views of the ECO's result into `build/views`: GDS, LEF, netlist, SPEF per corner, Liberty per mode and corner, SDC per mode, spare cell list |
 | `make readback` | Reads the views back in a test top and sets each mode's port timing beside sign-off's |
-| `make signoff` | From a clean checkout to GDS and the ECO, then the views, the full sign-off run, the project checks and the read-back; release-1.3 took 3 h 43 min on 8 threads |
+| `make signoff` | From a clean checkout to GDS and the ECO, then the views, the full sign-off run, the project checks and the read-back; release-1.4 took 3 h 46 min on 8 threads |
 | `make hold-gap` | Hold slack estimated after the tree against sign-off's, endpoint by endpoint |
 | `make clock-report` | `clk` insertion and skew at the slow corner on the final database with sign-off's slow parasitics, beside the estimate after the tree |
 | `make pictures`, `make spare-picture` | Placed and routed layout pictures and the congestion map; the spare clusters over the core |
