@@ -7,8 +7,12 @@ locked limits laid beside it, ran ``make signoff`` on 8 threads from 09:12
 to 12:58 (3 h 46 min, 13,544 s). Nothing in the clone was pulled or edited
 while it ran. Against release 1.3 (873e034) the run changes
 ``rtl/ros_ring_node.sv``, ``rtl/ros_settings_sync.sv`` and
-``tb/fifer_ros_tb.sv``; the model, the test cases, ``design.json``, the
-constraints and the flow are those of release 1.3.
+``tb/fifer_ros_tb.sv``, and carries the ECO stage's held-wire route and
+trial (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/eco_route.py``,
+``flow/eco_trial.tcl``, ``scripts/wire_compare.py``) and the stamp fix of
+``flow/flow.mk``, all landed after release 1.3's run. The model, the test
+cases, ``design.json`` and the constraints are those of release 1.3. The
+ECO changed no net, so the held-wire route did not run.
 
 The RTL change is small, but the block was laid out again: a metal change on
 release 1.3's layout would have needed the mend of fault 3, a register that
